@@ -1,0 +1,525 @@
+Nutmeg-FRE interface
+====================
+
+Nutmeg-FRE takes a valid-only tick stream on its west edge and sends a
+valid-only trigger stream from its east edge. Tables, thresholds and
+commands arrive over a register ring in the ``ring_clk`` domain. This page
+gives what is seen at the ports and registers. The arithmetic is defined in
+the Formats section of the Nutmeg-FRE specification.
+
+In this page ``G`` is the number of factor groups, ``12 / LANES``. It is also
+the cadence: the least spacing of ticks and of residual slots, in ``clk``
+cycles. ``LANES`` is 6, so ``G`` is 2.
+
+Ports
+-----
+
+Every input is sampled on the rising edge of its clock. Tick and trigger
+ports are registered at the pins with no logic between pin and flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - edge
+     - clock
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     - west
+     -
+     - core clock, 941 ps
+   * - ``rst_n``
+     - 1
+     - in
+     - west
+     - ``clk``
+     - core reset, synchronous, active low
+   * - ``tick_valid``
+     - 1
+     - in
+     - west
+     - ``clk``
+     - a tick is present
+   * - ``tick_symbol``
+     - 8
+     - in
+     - west
+     - ``clk``
+     - symbol index
+   * - ``tick_price``
+     - 32
+     - in
+     - west
+     - ``clk``
+     - price, unsigned, 1/10,000 units
+   * - ``tick_seq``
+     - 32
+     - in
+     - west
+     - ``clk``
+     - sequence tag, carried to the trigger
+   * - ``ring_clk``
+     - 1
+     - in
+     - west
+     -
+     - ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - west
+     - ``ring_clk``
+     - ring reset, synchronous, active low
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - west
+     - ``ring_clk``
+     - a ring word is present
+   * - ``ring_in_data``
+     - 16
+     - in
+     - west
+     - ``ring_clk``
+     - ring word
+   * - ``scan_en``
+     - 1
+     - in
+     - west
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - 8
+     - in
+     - west
+     - both
+     - chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``
+   * - ``trig_valid``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - a trigger is present, for one cycle
+   * - ``trig_symbol``
+     - 8
+     - out
+     - east
+     - ``clk``
+     - symbol index
+   * - ``trig_zscore``
+     - 16
+     - out
+     - east
+     - ``clk``
+     - z-score, Q4.12
+   * - ``trig_seq``
+     - 32
+     - out
+     - east
+     - ``clk``
+     - sequence tag
+   * - ``trig_source``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - 0 for a ticked symbol, 1 for a sweep member
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - east
+     - ``ring_clk``
+     - a ring word is present
+   * - ``ring_out_data``
+     - 16
+     - out
+     - east
+     - ``ring_clk``
+     - ring word
+   * - ``scan_out``
+     - 8
+     - out
+     - east
+     - both
+     - chain outputs
+
+The trigger outputs are 0 whenever ``trig_valid`` is 0. ``ring_out_data`` is
+0 whenever ``ring_out_valid`` is 0. Scan ports are declared in the RTL and
+stitched in the layout. In the RTL ``scan_out`` is driven 0.
+
+Slots
+-----
+
+Each ``clk`` edge at which the engine samples the tick ports opens a slot.
+Edge and slot share an index ``t``. A slot carries an accepted tick, a sweep
+token, or nothing. A tick or token in slot ``t`` uses the residual unit for
+slots ``t`` to ``t + G - 1``.
+
+A tick sampled at edge ``t`` is handled as follows, in this order:
+
+#. Ignored, and not counted, while the core is in reset (see Resets).
+#. Dropped and counted if the engine is not running.
+#. Dropped and counted if an accepted tick lies in slots ``t - G + 1`` to
+   ``t - 1`` (spacing).
+#. Otherwise accepted. An accepted tick cancels a token issued in slots
+   ``t - G + 1`` to ``t - 1``, adds ``SWEEP_CREDIT`` to the credit, and
+   restarts the quiet count.
+#. The symbol's scale row is read. If its tick enable is clear, the tick is
+   dropped and counted, but it keeps its slot: it does not update price
+   state or accumulators, takes no part in any snapshot and gives no
+   trigger.
+#. Otherwise the tick is processed. It updates the symbol's price state and
+   the twelve accumulators, and its own slot scores the symbol.
+
+A sweep token for the member at ``SWEEP_MEMBER`` is issued in slot ``t`` when
+all of these hold: the engine is running, slot ``t`` has no accepted tick,
+slots ``t - G + 1`` to ``t - 1`` hold no accepted tick and no token that was
+not cancelled, and the credit is above 0. A token issued in slot ``s`` is
+committed at slot ``s + G - 1`` unless a tick accepted in slots ``s + 1`` to
+``s + G - 1`` cancelled it. Commit takes one credit and advances
+``SWEEP_MEMBER`` by one, from 255 to 0. A cancelled token gives no trigger,
+and its member is issued again at the next free slot.
+
+The credit is a count from 0 to 256. It saturates at 256. Updates take
+effect from the following slot:
+
+* an accepted tick adds ``SWEEP_CREDIT`` (0 to 2),
+* a committed token takes 1,
+* the full-pass command sets 256,
+* a quiet refill sets 256. The quiet count is the number of running slots
+  since the last accepted tick or since start. When it reaches ``8 * G`` and
+  an accepted tick has come since the last refill, the credit is set to
+  256. With no ticks the sweep therefore finishes one full pass after the
+  last tick and then stops.
+
+The credit, the quiet count and ``SWEEP_MEMBER`` hold their values while the
+engine is not running.
+
+Scoring and triggers
+--------------------
+
+A processed tick of symbol ``s`` in slot ``t`` updates, in order, the last
+price, cumulative return and tick count of ``s``, then adds its twelve
+projection products to the accumulators. The slot then scores ``s``
+against a snapshot that contains this tick and every processed tick of an
+earlier slot. Its tag is the tick's own ``tick_seq``.
+
+A committed token for member ``m`` in slot ``t`` scores ``m`` against the
+price state and snapshot left by every processed tick of an earlier slot.
+Its tag is the ``tick_seq`` of the last processed tick (0 after a core reset).
+
+A score is a trigger when the member's trigger enable is set and its
+z-score is at or above ``UPPER`` or at or below ``LOWER``. A trigger of slot
+``t`` appears on the trigger ports for the single cycle after edge
+``t + LATENCY``, where ``LATENCY = 19 + 2 * G`` (23 at six lanes, 27 at three).
+Every trigger has this latency, whatever its source.
+
+Engine states
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``STATUS``
+     - behaviour
+   * - stopped
+     - 0
+     - ticks dropped, no tokens, tables and thresholds writable
+   * - running
+     - 1
+     - ticks accepted, tokens issued on credit
+   * - stopping
+     - 2
+     - ticks dropped, no new tokens, ticks and tokens in flight complete
+
+Stop takes effect at one slot. Ticks and tokens of earlier slots finish and
+may still give triggers. When the last of them has passed the trigger
+registers the engine is stopped, and no trigger follows until the next
+start. Start takes effect at one slot, from which ticks are accepted and
+tokens issued. The slot at which a command takes effect follows the ring
+handshake and is a few ``clk`` cycles after the frame's last word. It is not
+otherwise fixed.
+
+Register ring
+-------------
+
+Words are 16 bits. A frame is an unbroken run of valid words followed by at
+least one idle cycle. Every frame has exactly three words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - header
+     - [15:12]
+     - hop count
+   * - header
+     - [11]
+     - done, set by the engine that executed the access
+   * - header
+     - [10]
+     - refused, set with done when the access was refused
+   * - header
+     - [9]
+     - write (1) or read (0)
+   * - header
+     - [8:0]
+     - 0, carried unchanged
+   * - address
+     - [15:0]
+     - register address
+   * - data
+     - [15:0]
+     - write data, or read data on the way back
+
+Each engine forwards every word it receives, ``RING_DELAY`` = 12
+``ring_clk`` cycles later: a word sampled at edge ``k`` appears on the ring
+outputs for the cycle after edge ``k + 12``. Idle cycles are forwarded as
+idle. A run of three words is a frame, and the engine acts on it as follows:
+
+* done set: forwarded unchanged,
+* hop count above 0: forwarded with the hop count one lower,
+* hop count 0: executed here. The header leaves with done set, and refused
+  set if the access was refused. A read that was not refused leaves with the
+  read value in its data word. A refused read keeps its data word.
+
+A run of any other length is forwarded unchanged and not acted on. The
+framer takes a header only on the first valid word after an idle cycle. It
+leaves ring reset waiting for an idle cycle, and words of a run that began
+before then are forwarded unchanged and not acted on.
+
+An access crosses into the ``clk`` domain by a four-phase request and
+acknowledge handshake, with two-flop synchronizers and data held stable in
+both directions. A frame addressed to this engine that arrives before the
+previous access's handshake has closed is refused and not executed, so the
+host spaces its own accesses to one engine by at least 16 ``ring_clk``
+cycles from header to header. If the answer has not arrived when the header
+must leave, which happens only around a core reset, the frame leaves
+refused. Its access was then either not executed, or executed before the
+core reset. The late answer closes the handshake and is discarded.
+
+Registers
+---------
+
+Addresses not listed are refused. "Stopped only" means that the access is
+refused while the engine is running or stopping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0000
+     - ``CONTROL``
+     - W
+     -
+     - bit 0 start, bit 1 stop, bit 2 full pass, bit 3 clear accumulators
+   * - 0x0001
+     - ``STATUS``
+     - R
+     - 0
+     - [1:0] state: 0 stopped, 1 running, 2 stopping
+   * - 0x0002
+     - ``SWEEP_CREDIT``
+     - RW, write stopped only
+     - 2
+     - [1:0] credit added by each accepted tick, 0 to 2; a write of 3 is refused
+   * - 0x0003
+     - ``UPPER``
+     - RW, write stopped only
+     - 0x7FFF
+     - upper entry threshold, Q4.12
+   * - 0x0004
+     - ``LOWER``
+     - RW, write stopped only
+     - 0x8000
+     - lower entry threshold, Q4.12
+   * - 0x0005
+     - ``CREDIT``
+     - R
+     - 0
+     - [8:0] sweep credit
+   * - 0x0006
+     - ``SWEEP_MEMBER``
+     - R
+     - 0
+     - [7:0] next sweep member
+   * - 0x0008
+     - ``TICK_COUNT``
+     - R
+     - 0
+     - processed ticks, modulo 2^16
+   * - 0x0009
+     - ``DROP_COUNT``
+     - R
+     - 0
+     - dropped ticks of every kind, modulo 2^16
+   * - 0x000A
+     - ``TRIGGER_COUNT``
+     - R
+     - 0
+     - triggers sent, modulo 2^16
+   * - 0x000B
+     - ``SWEEP_COUNT``
+     - R
+     - 0
+     - committed tokens, modulo 2^16
+   * - 0x000C
+     - ``LAST_SEQ_LO``
+     - R
+     - 0
+     - [15:0] of the last processed tick's tag
+   * - 0x000D
+     - ``LAST_SEQ_HI``
+     - R
+     - 0
+     - [31:16] of the last processed tick's tag
+   * - 0x0010 to 0x001B
+     - ``STAGE0`` to ``STAGE11``
+     - RW
+     - 0
+     - staging row
+   * - 0x0020
+     - ``TABLE_WRITE``
+     - W, stopped only
+     -
+     - [15:12] table, [7:0] row: writes the staging row to the table
+   * - 0x0021
+     - ``TABLE_READ``
+     - W, stopped only
+     -
+     - [15:12] table, [7:0] row: reads the table row into staging
+   * - 0x0022
+     - ``ACC_WRITE``
+     - W, stopped only
+     -
+     - [3:0] factor: accumulator = {``STAGE2`` [7:0], ``STAGE1``, ``STAGE0``}
+   * - 0x0023
+     - ``ACC_READ``
+     - W, stopped only
+     -
+     - [3:0] factor: ``STAGE0`` to ``STAGE2`` = accumulator, sign-extended to 48 bits
+
+A write to a read-only register, a read of a write-only one, a table number
+above 3 and a factor above 11 are refused. A ``CONTROL`` write with both start
+and stop set is refused. Clear accumulators while the engine is running or
+stopping refuses the whole write. Start while running and stop while
+stopped have no effect and are not refused. Within one write, clear
+accumulators and full pass act before start.
+
+Table rows in staging:
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - number
+     - staging
+   * - weights
+     - 0
+     - ``STAGE0`` to ``STAGE11``: factor 0 to 11, Q2.14
+   * - loadings
+     - 1
+     - ``STAGE0`` to ``STAGE11``: factor 0 to 11, Q2.14
+   * - scales
+     - 2
+     - ``STAGE0`` reciprocal, ``STAGE1`` inverse volatility (Q8.8), ``STAGE2`` [0] tick enable, [1] trigger enable
+   * - price state
+     - 3
+     - ``STAGE0`` last price [15:0], ``STAGE1`` last price [31:16], ``STAGE2`` cumulative return, ``STAGE3`` tick count
+
+``TABLE_READ`` writes only the staging registers that its table uses, and
+upper bits of ``STAGE2`` for scales read as 0.
+
+Start of day
+------------
+
+While stopped, the host writes each symbol's reference price as its last
+price, with cumulative return and tick count 0, writes the reciprocal
+``round(2^30 / reference price)`` into the scale row, and clears the twelve
+accumulators (``CONTROL`` bit 3). It then starts the engine. Without the
+clear, a member's factor term keeps the previous day's returns and its
+first score is wrong.
+
+Resets
+------
+
+Each reset clears its own domain only. Table and price state contents are
+SRAM contents and survive both resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - least length
+     - effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - engine stopped, ticks and tokens in flight discarded with no write-back
+       and no trigger, accumulators 0, credit 0, quiet refill disarmed,
+       ``SWEEP_MEMBER`` 0, registers and counters at their reset values,
+       trigger outputs 0, handshake answer cleared
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - ring outputs 0, words in the forwarding delay discarded, framer waits
+       for an idle cycle, request withdrawn
+
+A reset's length covers the reset register, the clock-gate enable register,
+one gated edge and the settling of the synchronizers that the reset's
+domain reads. Those synchronizers are not reset.
+
+The tick ports are ignored at every edge up to and including the first edge
+at which ``rst_n`` is sampled high. From the next edge on, ticks are handled
+as above. The engine is stopped then, so they are dropped and counted.
+Likewise ``ring_in_valid`` is ignored up to and including the first
+``ring_clk`` edge at which ``ring_rst_n`` is sampled high.
+
+After a core reset the engine answers a request that is still pending as
+refused, without executing it, and accepts new requests once that
+handshake has closed. A reset of either side alone therefore never replays
+an access. After a ring reset the ring raises no request until the
+acknowledge of an earlier one has fallen.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two ticks of one symbol ``G``, ``2G`` or ``3G`` slots apart
+     - both processed in slot order; the second sees the first's price,
+       cumulative return and tick count
+   * - two ticks less than ``G`` slots apart
+     - the second is dropped and counted
+   * - a token whose member was ticked in an earlier slot, write-back in flight
+     - the token sees that tick's price state and projection
+   * - a tick accepted within ``G - 1`` slots after a token
+     - the token is cancelled and retried; credit and member unchanged
+   * - a tick in the slot where a token would be issued
+     - the tick takes the slot
+   * - a snapshot while a later tick's factor groups are being added
+     - the snapshot has none of the later tick
+   * - ring write of a table, threshold, credit or accumulator while running or stopping
+     - refused
+   * - ring read of a counter, status or staging while running
+     - served; a counter may be a few cycles old
+   * - stop with ticks and tokens in flight
+     - they finish and may trigger, then the engine reports stopped
+   * - full pass while stopped
+     - credit set to 256, used from start
+   * - a tick arriving while stopped or stopping
+     - dropped and counted
+   * - a frame for this engine during an open handshake
+     - refused
