@@ -484,6 +484,10 @@ as above. The engine is stopped then, so they are dropped and counted.
 Likewise ``ring_in_valid`` is ignored up to and including the first
 ``ring_clk`` edge at which ``ring_rst_n`` is sampled high.
 
+A core reset leaves the engine stopped with the accumulators clear, but the
+price state in the SRAMs is whatever the ticks before the reset left, so the
+host repeats the start-of-day procedure before the next start.
+
 After a core reset the engine answers a request that is still pending as
 refused, without executing it, and accepts new requests once that
 handshake has closed. A reset of either side alone therefore never replays

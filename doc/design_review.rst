@@ -1,0 +1,197 @@
+Nutmeg-FRE design review
+========================
+
+Each row is a fault of the Nutmeg-FRE plan, shown on a concrete case worked
+through it, with the fix now in the Nutmeg-FRE specification and interface.
+Rows O cover ordinary operation, rows L limits, errors and mode changes, and
+rows B the budgets. Rows C are cases found after the plan was fixed. Runs
+named by a plusarg (``+test=workload``) are runs of the top-level testbench,
+and directed runs are described by what they do. The table names the
+intended coverage. Results are kept with the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - At a tick every cadence every slot is a ticked one, and at a tick
+       every three cycles (six lanes) the free cycles are single, so a sweep
+       slot never fits and the 512-cycle full sweep is never reached under
+       load.
+     - serious
+     - The residual unit scores one member per slot of ``G`` cycles, and a
+       ticked symbol takes the next slot. The 512 cycles are those of a full
+       pass ordered with no ticks. Under load the sweep gets only the slots
+       that ticks leave.
+     - ``+test=sweep``, which prints ``sweep_cycles``. A directed run with a
+       tick every three cycles, checking that no token commits and no credit
+       is lost.
+   * - O2
+     - A sweep read delayed behind a tick read on the same bank picks up a
+       write-back (tag 101) that its snapshot (tag 100) excludes, so the
+       trigger cannot be reproduced from the tick stream.
+     - serious
+     - A sweep member travels the tick pipeline as a token in a slot that no
+       tick uses, with the same reads and forwarding and no write-back. A
+       tick accepted within the next ``G - 1`` slots cancels the token, and
+       the member is retried.
+     - A directed run ticking a member one cycle before, during and after
+       its token's state read, checked bit-exact against the reference
+       model.
+   * - O3
+     - Ticks of symbol 5 at edges 0 and 2. The second reads the state before
+       the first's cumulative return exists (edge 7), so the first return is
+       lost.
+     - moderate
+     - The price is forwarded at the state read. The cumulative return and
+       tick count are formed at the cumulative update from every earlier
+       tick of the symbol still in flight.
+     - The same-symbol run, with ticks one, two and three cadences apart.
+       It runs at six lanes only, since three lanes are not built.
+   * - O4
+     - A reciprocal of ``2^32`` / reference price does not fit 16 bits below
+       $6.55. A $5 name needs 85,899, so its returns come out 24% low.
+     - moderate
+     - The reciprocal is ``2^30`` / reference price and the product is
+       narrowed by 14 bits, which covers $1.64 upward.
+     - Reference-model and directed bench cases at reference prices of
+       $1.64, $5, $100 and $1,000.
+   * - O5
+     - The trigger registers load at edge 21, not 20, so the stated latency
+       was one cycle short of the plan's own schedule.
+     - moderate
+     - The latency is counted from the registered schedule, 21 cycles at six
+       lanes and 25 at three. Two register stages on die-crossing nets make
+       it 23 and 27.
+     - ``+test=workload``, which checks every trigger at the fixed latency
+       and prints ``latency_cycles``.
+   * - O6
+     - The return and z-score multiplies take an unsigned operand. In a
+       16 x 16 signed multiply an inverse volatility of 128.0 or more turns
+       negative and flips the z-score.
+     - minor
+     - Both multiplies are signed with the unsigned operand zero-extended,
+       33 x 17 and 16 x 17.
+     - The limits run, with an inverse volatility above 128.0.
+   * - L1
+     - Only the tick write-back wrote the state banks, so the first tick read
+       an unwritten row (unknown in the model, a saturated return from
+       zeros in the RTL).
+     - serious
+     - The ring writes price-state rows while stopped. Start of day sets the
+       last price to the reference price and clears the cumulative return
+       and tick count. A core reset leaves the engine stopped for a reload.
+     - A directed run that loads state over the ring, ticks, reads the state
+       back, then resets the core and checks that the engine is stopped.
+   * - L2
+     - A gated flop whose enable is low sees no edge during a synchronous
+       reset. A tick presented in the last reset cycle is captured at
+       release.
+     - moderate
+     - Gate enables are forced on during reset, and the captured tick is
+       qualified by a registered reset-done flag. Each reset's least length
+       covers the reset register, the enable register and one gated edge.
+     - The reset runs, with each reset at its least length from a random
+       start state and a tick held through the last reset cycle. The
+       four-state reset simulation, in which no control output is unknown
+       after reset.
+   * - L3
+     - Engine 3 is reset after forwarding two words of a four-word frame.
+       Engine 4 takes the next header as data and stays out of step, and
+       engine 3 can act on a data word as a header.
+     - serious
+     - A frame is an unbroken run of valid words followed by an idle cycle.
+       The framer takes a header only after an idle cycle, leaves reset
+       waiting for one, and does not act on a run of the wrong length.
+     - The ring-reset run, with a ring reset in each word of a frame and a
+       clean access in the first frame after it.
+   * - L4
+     - A saturated credit kept the sweep reading the single-port tables for
+       512 cycles after stopped was reported. A ring write met a sweep read,
+       and triggers came from half-loaded tables.
+     - moderate
+     - The sweep runs only while the engine runs. Stop drains ticks and
+       tokens, freezes the credit, then reports stopped.
+     - A directed run that stops under sustained load with a saturated
+       credit, then writes and reads back a table row, checking that no
+       trigger follows stopped.
+   * - L5
+     - The reciprocal scale, as O4.
+     - moderate
+     - As O4.
+     - As O4.
+   * - L6
+     - A cumulative return of 0.25 with a factor sum of 0.75 gives 0x8000 if
+       the difference is narrowed, and 0xC001 if the factor term is
+       narrowed first. The plan left this open.
+     - minor
+     - The factor term ``p`` has its own narrowing before the subtraction.
+     - The case in the reference model and in a directed bench run.
+   * - B1
+     - With ``SWEEP_CREDIT`` at 3 or more, or with a credit backlog, the
+       residual side fills every slot and quarter load reaches 62.5% or
+       more.
+     - serious
+     - ``SWEEP_CREDIT`` is limited to 0 to 2 and a write of 3 is refused.
+       The credit saturates at 256. Both ratios are measured in steady
+       state, and idle power is kept well under 15%, since 57.5% is the
+       quarter-load ratio at the idle limit.
+     - ``+test=idle`` and ``+test=quarter``, with the project's power script
+       on the final netlist. A directed register run that writes 3 to
+       ``SWEEP_CREDIT``.
+   * - B2
+     - The staggered macro pairs needed a 126 um core height, which 52%
+       utilization of the synthesized netlist may not give (about 124 um).
+       The 42 um macro's pins would then face the 84 um macro's side.
+     - moderate
+     - The core is sized from the synthesized netlist. The columns of each
+       pair are separated by a full-height channel of at least 12 um, and
+       ``u_scale`` moves to the north edge beside ``u_state_even``.
+     - The floorplan check (macro channels, pin-edge clearance,
+       utilization) and the congestion map of the first placement.
+   * - B3
+     - The sign-off drop analysis adds the stated macro power to the
+       placeholder power of the macros' own views (about 27 mW against
+       9 mW), and the plan gave the block the whole 3%.
+     - moderate
+     - The limits keep the stated figures, and the analysis is marked
+       conservative and an estimate. The grid is designed for at most 1%
+       inside the block.
+     - The power and IR analysis of the first routed block, with the drop of
+       each rail in the run records.
+   * - C1
+     - In a quiet market the credit runs out after a single tick (two
+       members), so most members are never re-scored.
+     - serious
+     - Quiet refill. After ``8 * G`` running slots with no accepted tick the
+       credit is set to 256, once for each last tick. The steady idle and
+       quarter-load windows are unchanged.
+     - A directed run with a single tick followed by silence, checking that
+       every member is scored once and the sweep then stops.
+       ``+test=idle`` and ``+test=quarter`` for the power windows.
+   * - C2
+     - A core reset alone while a ring request is pending clears the
+       acknowledge. After release the core sees the request still raised
+       and executes it again, which can replay a Start command.
+     - serious
+     - After a core reset the core side of the crossing answers a pending
+       request as refused without executing it, and accepts new requests
+       only after that handshake closes. The least reset length includes
+       the settling of the synchronizers.
+     - The reset runs, with a core reset in each cycle of a ring access
+       carrying a Start command, checking that it takes effect at most once
+       and that the next access is served.
+   * - C3
+     - The start-of-day procedure did not clear the factor accumulators, so
+       a member's first score of the new day carried the previous day's
+       factor term.
+     - serious
+     - The procedure clears all twelve accumulators while stopped
+       (``CONTROL`` bit 3).
+     - A directed two-day run, checking the first scores of the second day
+       against the reference model.
