@@ -1,0 +1,488 @@
+module nutmeg_control (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+
+  output         reset,
+  output         reset_done,
+  output         write_allow,
+
+  input          access,
+  input          access_write,
+  input  [15:0]  access_address,
+  input  [15:0]  access_data,
+  output         access_done,
+  output         access_refused,
+  output [15:0]  access_read_data,
+
+  output         running,
+  output         front_enable,
+  input          busy,
+  output         start,
+  output         full_pass,
+  output [1:0]   sweep_credit,
+  output [15:0]  upper_threshold,
+  output [15:0]  lower_threshold,
+  input  [8:0]   credit,
+  input  [7:0]   sweep_member,
+
+  input          tick_rejected,
+  input          tick_disabled,
+  input          tick_processed,
+  input          token_commit,
+  input          trigger_sent,
+  input  [31:0]  last_seq,
+
+  output [3:0]   table_access_next,
+  output         table_write_next,
+  output         table_bank_next,
+  output [3:0]   table_access,
+  output         table_write,
+  output [7:0]   table_row,
+  output [191:0] staging,
+  input  [191:0] weight_read_data,
+  input  [191:0] loading_read_data,
+  input  [33:0]  scale_read_data,
+  input  [63:0]  state_read_data_even,
+  input  [63:0]  state_read_data_odd,
+
+  output         accumulator_access_next,
+  output         accumulator_write,
+  output         accumulator_clear,
+  output [3:0]   accumulator_factor,
+  output [39:0]  accumulator_write_data,
+  input  [479:0] accumulators
+);
+
+  localparam STOPPED = 2'd0;
+  localparam RUNNING = 2'd1;
+  localparam STOPPING = 2'd2;
+
+  // reset register
+  reg reset_q;
+  reg reset_done_q;
+
+  always @(posedge clk) begin
+    reset_q <= ~rst_n;
+    reset_done_q <= ~reset_q;
+  end
+
+  assign reset = reset_q;
+  assign reset_done = reset_done_q;
+  assign write_allow = rst_n & ~reset_q;
+
+  // address decode, valid while the bridge holds the access fields
+  wire select_control = access_address == 16'h0000;
+  wire select_status = access_address == 16'h0001;
+  wire select_sweep_credit = access_address == 16'h0002;
+  wire select_upper = access_address == 16'h0003;
+  wire select_lower = access_address == 16'h0004;
+  wire select_credit = access_address == 16'h0005;
+  wire select_member = access_address == 16'h0006;
+  wire select_tick_count = access_address == 16'h0008;
+  wire select_drop_count = access_address == 16'h0009;
+  wire select_trigger_count = access_address == 16'h000a;
+  wire select_sweep_count = access_address == 16'h000b;
+  wire select_seq_low = access_address == 16'h000c;
+  wire select_seq_high = access_address == 16'h000d;
+  wire select_stage = (access_address[15:4] == 12'h001) & (access_address[3:0] < 4'd12);
+  wire select_table_write = access_address == 16'h0020;
+  wire select_table_read = access_address == 16'h0021;
+  wire select_acc_write = access_address == 16'h0022;
+  wire select_acc_read = access_address == 16'h0023;
+
+  wire select_setting = select_sweep_credit | select_upper | select_lower;
+  wire select_table = select_table_write | select_table_read;
+  wire select_accumulator = select_acc_write | select_acc_read;
+
+  wire readable = select_status | select_setting | select_credit | select_member | select_tick_count |
+                  select_drop_count | select_trigger_count | select_sweep_count | select_seq_low |
+                  select_seq_high | select_stage;
+  wire writable = select_control | select_setting | select_stage | select_table | select_accumulator;
+  wire stopped_only = select_setting | select_table | select_accumulator;
+
+  // refusal
+  reg  [1:0] state;
+  wire       stopped = state == STOPPED;
+
+  wire command_start = access_data[0];
+  wire command_stop = access_data[1];
+  wire command_full_pass = access_data[2];
+  wire command_clear = access_data[3];
+
+  wire bad_control = select_control & ((command_start & command_stop) | (command_clear & ~stopped));
+  wire bad_credit = select_sweep_credit & (access_data[1:0] == 2'd3);
+  wire bad_table = select_table & (access_data[15:12] > 4'd3);
+  wire bad_factor = select_accumulator & (access_data[3:0] > 4'd11);
+  wire refused_write = ~writable | (stopped_only & ~stopped) | bad_control | bad_credit | bad_table | bad_factor;
+  wire refused_next = access_write ? refused_write : ~readable;
+  wire accept_next = access & ~refused_next;
+  wire accept_write_next = accept_next & access_write;
+
+  // access steps: decision at +1, registers and tables at +2, table reads into staging at +3, done
+  reg step1;
+  reg step2;
+  reg step3;
+  reg refused_q;
+
+  always @(posedge clk) begin
+    if (reset_q) begin
+      step1 <= 1'b0;
+      step2 <= 1'b0;
+      step3 <= 1'b0;
+    end else begin
+      step1 <= access;
+      step2 <= step1;
+      step3 <= step2;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (access) begin
+      refused_q <= refused_next;
+    end
+  end
+
+  // accepted writes, decoded once and applied from flops
+  reg apply_control;
+  reg apply_stage;
+  reg apply_setting;
+  reg apply_acc_write;
+  reg apply_acc_read;
+  reg apply_table_read;
+  reg apply_table_read_late;
+
+  always @(posedge clk) begin
+    if (reset_q) begin
+      apply_control <= 1'b0;
+      apply_stage <= 1'b0;
+      apply_setting <= 1'b0;
+      apply_acc_write <= 1'b0;
+      apply_acc_read <= 1'b0;
+      apply_table_read <= 1'b0;
+      apply_table_read_late <= 1'b0;
+    end else begin
+      apply_control <= accept_write_next & select_control;
+      apply_stage <= accept_write_next & select_stage;
+      apply_setting <= accept_write_next & select_setting;
+      apply_acc_write <= accept_write_next & select_acc_write;
+      apply_acc_read <= accept_write_next & select_acc_read;
+      apply_table_read <= accept_write_next & select_table_read;
+      apply_table_read_late <= apply_table_read;
+    end
+  end
+
+  assign access_done = step3;
+  assign access_refused = refused_q;
+
+  // table and accumulator requests, with row and direction taken from the access fields that the bridge holds stable
+  reg [3:0] table_access_q;
+
+  wire [3:0] table_select = 4'b0001 << access_data[13:12];
+
+  assign table_access_next = {4{accept_write_next & select_table}} & table_select;
+  assign table_write_next = select_table_write;
+  assign table_bank_next = access_data[0];
+
+  always @(posedge clk) begin
+    if (reset_q) begin
+      table_access_q <= 4'd0;
+    end else begin
+      table_access_q <= table_access_next;
+    end
+  end
+
+  assign table_access = table_access_q;
+  assign table_write = select_table_write;
+  assign table_row = access_data[7:0];
+
+  assign accumulator_access_next = accept_write_next & (select_acc_write | (select_control & command_clear));
+  assign accumulator_write = apply_acc_write;
+  assign accumulator_clear = apply_control & command_clear;
+  assign accumulator_factor = access_data[3:0];
+
+  // engine state
+  wire apply_start = apply_control & command_start;
+  wire apply_stop = apply_control & command_stop;
+
+  reg [1:0] state_next;
+
+  always @(*) begin
+    state_next = state;
+    if (apply_start) begin
+      state_next = RUNNING;
+    end else if (apply_stop && state == RUNNING) begin
+      state_next = STOPPING;
+    end else if (state == STOPPING && !busy) begin
+      state_next = STOPPED;
+    end
+  end
+
+  reg running_q;
+  reg front_enable_q;
+
+  always @(posedge clk) begin
+    if (reset_q) begin
+      state <= STOPPED;
+      running_q <= 1'b0;
+    end else begin
+      state <= state_next;
+      running_q <= state_next == RUNNING;
+    end
+  end
+
+  always @(posedge clk) begin
+    front_enable_q <= reset_q | (state_next == RUNNING);
+  end
+
+  assign running = running_q;
+  assign front_enable = front_enable_q;
+  assign start = apply_start & (state != RUNNING);
+  assign full_pass = apply_control & command_full_pass;
+
+  // clock-gate enables
+  reg setting_enable;
+  reg staging_enable;
+  reg response_enable;
+  reg tick_count_enable;
+  reg drop_count_enable;
+  reg trigger_count_enable;
+  reg sweep_count_enable;
+
+  wire staging_next = (accept_write_next & (select_stage | select_acc_read)) | apply_table_read;
+
+  always @(posedge clk) begin
+    setting_enable <= reset_q | (accept_write_next & select_setting);
+    staging_enable <= reset_q | staging_next;
+    response_enable <= reset_q | access;
+    tick_count_enable <= reset_q | tick_processed;
+    drop_count_enable <= reset_q | tick_rejected | tick_disabled;
+    trigger_count_enable <= reset_q | trigger_sent;
+    sweep_count_enable <= reset_q | token_commit;
+  end
+
+  wire clk_setting;
+  wire clk_staging;
+  wire clk_response;
+  wire clk_tick_count;
+  wire clk_drop_count;
+  wire clk_trigger_count;
+  wire clk_sweep_count;
+
+  nutmeg_clock_gate u_gate_setting (
+    .clk       (clk),
+    .enable    (setting_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_setting)
+  );
+
+  nutmeg_clock_gate u_gate_staging (
+    .clk       (clk),
+    .enable    (staging_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_staging)
+  );
+
+  nutmeg_clock_gate u_gate_response (
+    .clk       (clk),
+    .enable    (response_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_response)
+  );
+
+  nutmeg_clock_gate u_gate_tick_count (
+    .clk       (clk),
+    .enable    (tick_count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_tick_count)
+  );
+
+  nutmeg_clock_gate u_gate_drop_count (
+    .clk       (clk),
+    .enable    (drop_count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_drop_count)
+  );
+
+  nutmeg_clock_gate u_gate_trigger_count (
+    .clk       (clk),
+    .enable    (trigger_count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_trigger_count)
+  );
+
+  nutmeg_clock_gate u_gate_sweep_count (
+    .clk       (clk),
+    .enable    (sweep_count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_sweep_count)
+  );
+
+  // thresholds and sweep credit
+  reg [1:0]  sweep_credit_q;
+  reg [15:0] upper_q;
+  reg [15:0] lower_q;
+
+  always @(posedge clk_setting) begin
+    if (reset_q) begin
+      sweep_credit_q <= 2'd2;
+      upper_q <= 16'h7fff;
+      lower_q <= 16'h8000;
+    end else if (apply_setting) begin
+      if (select_sweep_credit) begin
+        sweep_credit_q <= access_data[1:0];
+      end
+      if (select_upper) begin
+        upper_q <= access_data;
+      end
+      if (select_lower) begin
+        lower_q <= access_data;
+      end
+    end
+  end
+
+  assign sweep_credit = sweep_credit_q;
+  assign upper_threshold = upper_q;
+  assign lower_threshold = lower_q;
+
+  // counters, one cycle behind their events
+  reg        tick_event;
+  reg [1:0]  drop_events;
+  reg        trigger_event;
+  reg        sweep_event;
+  reg [15:0] tick_count;
+  reg [15:0] drop_count;
+  reg [15:0] trigger_count;
+  reg [15:0] sweep_count;
+
+  always @(posedge clk) begin
+    if (reset_q) begin
+      tick_event <= 1'b0;
+      drop_events <= 2'd0;
+      trigger_event <= 1'b0;
+      sweep_event <= 1'b0;
+    end else begin
+      tick_event <= tick_processed;
+      drop_events <= {1'b0, tick_rejected} + {1'b0, tick_disabled};
+      trigger_event <= trigger_sent;
+      sweep_event <= token_commit;
+    end
+  end
+
+  always @(posedge clk_tick_count) begin
+    if (reset_q) begin
+      tick_count <= 16'd0;
+    end else if (tick_event) begin
+      tick_count <= tick_count + 16'd1;
+    end
+  end
+
+  always @(posedge clk_drop_count) begin
+    if (reset_q) begin
+      drop_count <= 16'd0;
+    end else begin
+      drop_count <= drop_count + {14'd0, drop_events};
+    end
+  end
+
+  always @(posedge clk_trigger_count) begin
+    if (reset_q) begin
+      trigger_count <= 16'd0;
+    end else if (trigger_event) begin
+      trigger_count <= trigger_count + 16'd1;
+    end
+  end
+
+  always @(posedge clk_sweep_count) begin
+    if (reset_q) begin
+      sweep_count <= 16'd0;
+    end else if (sweep_event) begin
+      sweep_count <= sweep_count + 16'd1;
+    end
+  end
+
+  // staging row
+  reg [191:0] staging_q;
+
+  wire [39:0] accumulator_selected = accumulators[40*access_data[3:0] +: 40];
+  wire [63:0] state_read_data = access_data[0] ? state_read_data_odd : state_read_data_even;
+
+  always @(posedge clk_staging) begin
+    if (reset_q) begin
+      staging_q <= 192'd0;
+    end else if (apply_stage) begin
+      staging_q[16*access_address[3:0] +: 16] <= access_data;
+    end else if (apply_acc_read) begin
+      staging_q[47:0] <= {{8{accumulator_selected[39]}}, accumulator_selected};
+    end else if (apply_table_read_late) begin
+      case (access_data[13:12])
+        2'd0: staging_q <= weight_read_data;
+        2'd1: staging_q <= loading_read_data;
+        2'd2: staging_q[47:0] <= {14'd0, scale_read_data};
+        default: staging_q[63:0] <= state_read_data;
+      endcase
+    end
+  end
+
+  assign staging = staging_q;
+  assign accumulator_write_data = staging_q[39:0];
+
+  // read data
+  reg [15:0] read_value;
+
+  always @(*) begin
+    read_value = 16'd0;
+    if (select_status) begin
+      read_value = {14'd0, state};
+    end
+    if (select_sweep_credit) begin
+      read_value = {14'd0, sweep_credit_q};
+    end
+    if (select_upper) begin
+      read_value = upper_q;
+    end
+    if (select_lower) begin
+      read_value = lower_q;
+    end
+    if (select_credit) begin
+      read_value = {7'd0, credit};
+    end
+    if (select_member) begin
+      read_value = {8'd0, sweep_member};
+    end
+    if (select_tick_count) begin
+      read_value = tick_count;
+    end
+    if (select_drop_count) begin
+      read_value = drop_count;
+    end
+    if (select_trigger_count) begin
+      read_value = trigger_count;
+    end
+    if (select_sweep_count) begin
+      read_value = sweep_count;
+    end
+    if (select_seq_low) begin
+      read_value = last_seq[15:0];
+    end
+    if (select_seq_high) begin
+      read_value = last_seq[31:16];
+    end
+    if (select_stage) begin
+      read_value = staging_q[16*access_address[3:0] +: 16];
+    end
+  end
+
+  reg [15:0] read_data_q;
+
+  always @(posedge clk_response) begin
+    if (reset_q) begin
+      read_data_q <= 16'd0;
+    end else if (step1) begin
+      read_data_q <= read_value;
+    end
+  end
+
+  assign access_read_data = read_data_q;
+
+endmodule

@@ -1,0 +1,60 @@
+include = "signoff/nutmeg_fre.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/nutmeg_fre/base/1_synth.v"
+odb = "build/flow/results/asap7/nutmeg_fre/base/6_final.odb"
+gds = "build/flow/results/asap7/nutmeg_fre/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the platform's views; the models are the project's own, on the LEF pins
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched in the layout; the RTL ties scan_out low"
+
+# ring to core: four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+reason = "the ring's request level, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge"]
+reason = "the core's acknowledge level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_payload"]
+reason = "held stable while the request is high, captured under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_payload"]
+reason = "held stable while the acknowledge is high, captured under the synchronized acknowledge"
