@@ -9,7 +9,7 @@ the Formats section of the Nutmeg-FRE specification.
 
 In this page ``G`` is the number of factor groups, ``12 / LANES``. It is also
 the cadence: the least spacing of ticks and of residual slots, in ``clk``
-cycles. ``LANES`` is 4, chosen from the first synthesis, so ``G`` is 3.
+cycles. ``LANES`` is 6, chosen from the first placement, so ``G`` is 2.
 
 Ports
 -----
@@ -215,7 +215,7 @@ Its tag is the ``tick_seq`` of the last processed tick (0 after a core reset).
 A score is a trigger when the member's trigger enable is set and its
 z-score is at or above ``UPPER`` or at or below ``LOWER``. A trigger of slot
 ``t`` appears on the trigger ports for the single cycle after edge
-``t + LATENCY``, where ``LATENCY = 19 + 2 * G`` (25 at four lanes, 23 at six and 27 at three).
+``t + LATENCY``, where ``LATENCY = 19 + 2 * G`` (23 at six lanes, 25 at four and 27 at three).
 Every trigger has this latency, whatever its source.
 
 Engine states

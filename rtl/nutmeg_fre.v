@@ -1,5 +1,5 @@
 module nutmeg_fre #(
-  parameter LANES = 4
+  parameter LANES = 6
 ) (
   input         clk,
   input         rst_n,

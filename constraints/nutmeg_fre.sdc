@@ -1,0 +1,111 @@
+# Times in ps, loads in fF. The mode files set sdc_mode to func or shift.
+# Left unset, scan_en stays free, so that placement and repair see the
+# functional and the shift paths together.
+if {![info exists sdc_mode]} {
+    set sdc_mode flow
+}
+set shift [expr {$sdc_mode eq "shift"}]
+
+# clk
+set clk_period [expr {$shift ? 10000.0 : 941.0}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ring_clk
+set ring_period 10000.0
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# scan enable
+if {$sdc_mode eq "func"} {
+    # scan_en is held low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$shift} {
+    # scan_en is held high while the chains shift
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_256x34} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# port budgets
+if {$shift} {
+    set tick_max [expr {0.50 * $clk_period}]
+    set trig_max [expr {0.50 * $clk_period}]
+    set input_share 0.50
+    set output_share 0.50
+} else {
+    set tick_max 330.0
+    set trig_max 376.0
+    set input_share 0.35
+    set output_share 0.40
+}
+
+# decoder ticks and core reset
+set_input_delay {*}$core -min 0 [get_ports tick_*]
+set_input_delay {*}$core -max $tick_max [get_ports tick_*]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -max [expr {$input_share * $clk_period}] [get_ports rst_n]
+
+# risk gate triggers
+set_output_delay {*}$core -min 0 [get_ports trig_*]
+set_output_delay {*}$core -max $trig_max [get_ports trig_*]
+
+# register ring
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring -max 5000 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
+
+# scan, chains 0 to 6 on clk and chain 7 on ring_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max [expr {$input_share * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -max [expr {$input_share * $clk_period}] $core_scan_in
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$core -max [expr {$output_share * $clk_period}] $core_scan_out
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -max [expr {$input_share * $ring_period}] [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -max [expr {$output_share * $ring_period}] [get_ports {scan_out[7]}]
+
+# With scan_en free it reaches both domains, each on a budget of its own clock.
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$ring -add_delay -min 0 [get_ports scan_en]
+    set_input_delay {*}$ring -add_delay -max [expr {$input_share * $ring_period}] [get_ports scan_en]
+    # scan_en against one clock is no transfer into the other clock's domain
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+    # scan_en against one clock is no transfer into the other clock's domain
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
+# clock crossing
+# Ring accesses cross by a four-phase request and acknowledge through
+# two-flop synchronizers, with the data held stable until the handshake
+# closes. One core period bounds the request and the held data, so the data
+# settle before the synchronized request is seen.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# hold is meaningless across the asynchronous handshake into clk
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The acknowledge and the read data held for it return the same way, bounded
+# by one core period, well inside the ring_clk synchronizer's settling.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# hold is meaningless across the asynchronous handshake into ring_clk
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,78 @@
+export PLATFORM = asap7
+export DESIGN_NAME = nutmeg_fre
+export DESIGN_NICKNAME = nutmeg_fre
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+# design
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(PROJECT_DIR)/constraints/nutmeg_fre.sdc
+export NUTMEG_SDC = $(SDC_FILE)
+
+MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_256x34
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(MACRO_LEF_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro).lib)
+
+# corners
+# The SRAM views are typical only, so the same view serves both corners
+# and the SDC derates it by 10%.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# LVT first gives LVT flops and clock buffers. SLVT must stay under 35% of
+# the cells for the chip's leakage budget.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# The stock adder map (FAx1, HAxp5) and Yosys's own ABC pass give slow
+# arithmetic at this clock, so mapping is left to the flow's ABC speed
+# script. Flops keep their RTL names through the stock rename -wire step.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+
+# clock tree
+# Timing repair waits for the SDC to be read again with the tree built, so
+# that the port budgets count from the registers' mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# finishing
+# The fakeregfile view has no layout, which stops the GDS merge otherwise.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl

@@ -1,0 +1,17 @@
+source $::env(FLOW_DIR)/checks.tcl
+
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the SDC is read again with the tree built.
+set ::clock_tree_built 1
+read_sdc $::env(NUTMEG_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+global_connect
+check_timing_constraints
+check_supplies

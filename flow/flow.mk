@@ -1,0 +1,96 @@
+NUTMEG_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+NUTMEG_ROOT := $(abspath $(NUTMEG_FLOW)/..)
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(NUTMEG_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/nutmeg_fre/$(FLOW_VARIANT)
+FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/nutmeg_fre/$(FLOW_VARIANT)
+OPENROAD ?= openroad
+
+# DFFHQx4 has no scan twin, and the platform's own list would overwrite one
+# set in config.mk. SDF is left usable so that repair can size scan flops.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(NUTMEG_FLOW)/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-place:
+	$(ORFS) place
+
+flow-cts:
+	$(ORFS) cts
+
+flow-route:
+	$(ORFS) route
+
+flow-final:
+	$(ORFS) finish
+
+# A hook's change is no dependency of ORFS, so these rerun a stage and
+# everything after it.
+.PHONY: flow-redo-floorplan flow-redo-place
+flow-redo-floorplan:
+	$(ORFS) clean_floorplan clean_place
+	$(ORFS) place
+
+flow-redo-place:
+	$(ORFS) clean_place
+	$(ORFS) place
+
+# pictures and worst paths of a stage's database
+FLOW_STAGE ?= 3_place
+KLAYOUT ?= klayout
+
+.PHONY: flow-image flow-timing
+flow-image:
+	IMAGE_DB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb IMAGE_BOXES=$(FLOW_WORK)/$(FLOW_STAGE).boxes \
+		$(OPENROAD) -exit -no_init -threads 1 $(NUTMEG_FLOW)/layout_image.tcl
+	$(KLAYOUT) -zz -r $(NUTMEG_FLOW)/layout_image.py \
+		-rd boxes=$(FLOW_WORK)/$(FLOW_STAGE).boxes -rd image=$(FLOW_WORK)/$(FLOW_STAGE).png
+
+flow-timing:
+	$(ORFS) vars
+	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl REPORT_DB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
+		REPORT_SDC=$(NUTMEG_ROOT)/constraints/func.sdc REPORT_OUT=$(FLOW_WORK)/$(FLOW_STAGE)_paths.txt \
+		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/report_timing.tcl
+
+# floorplan and scan targets
+CHECK_FLOORPLAN = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl $(OPENROAD) -exit -no_init -threads 1 \
+	$(NUTMEG_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan:
+	$(ORFS) vars
+	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(CHECK_FLOORPLAN)
+	CHECK_STAGE=place CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
+
+check-floorplan-bad:
+	$(ORFS) vars
+	@if CHECK_STAGE=place CHECK_DB=$(FLOW_RESULTS)/3_place.odb \
+		CHECK_EDIT=$(NUTMEG_ROOT)/tests/cases/floorplan_bad.tcl \
+		$(CHECK_FLOORPLAN) > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@for miss in "u_weight_hi is not flush" "pin trig_valid is on the north edge" "signal routing tops out at M9"; do \
+		grep -q "MISS.*$$miss" $(FLOW_WORK)/check_floorplan_bad.log || \
+			{ echo "check_floorplan did not report: $$miss"; exit 1; }; \
+	done
+	@echo "check_floorplan failed on the bad floorplan, as it must"
+
+# each stopping check of the flow, on a bad input
+.PHONY: check-flow-checks
+check-flow-checks:
+	$(ORFS) vars
+	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CHECK_DB=$(FLOW_RESULTS)/3_place.odb \
+		$(OPENROAD) -exit -no_init -threads 1 $(NUTMEG_ROOT)/tests/flow_checks.tcl
