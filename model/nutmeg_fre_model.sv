@@ -48,7 +48,7 @@ package nutmeg_fre_model_pkg;
   localparam int COMMAND_STOP = 2;
   localparam int COMMAND_FULL_PASS = 3;
 
-  // readable registers, in history order
+  // readable registers
   localparam int READABLE = 24;
 
   localparam longint NEVER = -(longint'(1) <<< 40);
@@ -73,7 +73,7 @@ package nutmeg_fre_model_pkg;
     int symbol;
   } tick_record_t;
 
-  // fixed-point helpers
+  // fixed-point arithmetic
   function automatic longint round_half_even(longint value, int shift);
     longint quotient;
     longint remainder;
@@ -181,7 +181,6 @@ package nutmeg_fre_model_pkg;
     longint last_accepted;
     longint token_slot;
     bit token_live;
-    int token_member;
     bit token_fires;
     trigger_t token_trigger;
     longint drain_end;
@@ -257,7 +256,6 @@ package nutmeg_fre_model_pkg;
       other.last_accepted = last_accepted;
       other.token_slot = token_slot;
       other.token_live = token_live;
-      other.token_member = token_member;
       other.token_fires = token_fires;
       other.token_trigger = token_trigger;
       other.drain_end = drain_end;
@@ -297,7 +295,6 @@ package nutmeg_fre_model_pkg;
       last_accepted = NEVER;
       token_slot = NEVER;
       token_live = 0;
-      token_member = 0;
       token_fires = 0;
       drain_end = NEVER;
     endfunction
@@ -532,7 +529,6 @@ package nutmeg_fre_model_pkg;
         bit fires;
         token_live = 1;
         token_slot = slot;
-        token_member = member;
         score(member, zscore, fires);
         token_fires = fires;
         token_trigger.cycle = slot + LATENCY;
@@ -540,14 +536,6 @@ package nutmeg_fre_model_pkg;
         token_trigger.zscore = zscore;
         token_trigger.seq = last_seq;
         token_trigger.source = 1;
-        if (GROUPS == 1) begin
-          token_live = 0;
-          credit_take = 1;
-          member = (member + 1) % SYMBOLS;
-          sweep_count = (sweep_count + 1) & 'hFFFF;
-          if (token_fires)
-            send(token_trigger);
-        end
       end
 
       // credit and quiet refill
@@ -581,18 +569,6 @@ package nutmeg_fre_model_pkg;
           credit = FULL_CREDIT;
         default: ;
       endcase
-    endfunction
-
-    // last cycle at which a trigger of an earlier slot can leave
-    function longint last_trigger_cycle();
-      longint last;
-      last = NEVER;
-      foreach (expected[index])
-        if (expected[index].cycle > last)
-          last = expected[index].cycle;
-      if (token_live && token_fires && token_trigger.cycle > last)
-        last = token_trigger.cycle;
-      return last;
     endfunction
 
     function bit table_row_write(int table_number, int row);

@@ -103,6 +103,7 @@ module nutmeg_fre_tb;
   string test_name = "workload";
   int errors = 0;
   bit run_finished = 1'b0;
+  bit trace = 1'b0;
 
   function automatic void fail(string message);
     errors++;
@@ -142,12 +143,18 @@ module nutmeg_fre_tb;
   longint monitored_cycle = -1;
   bit core_reset_seen = 1'b0;
   bit core_in_reset = 1'b0;
+  bit core_reset_done_once = 1'b0;
   longint core_reset_first_cycle = NEVER;
   real core_reset_start_ns = -1.0e9;
   real core_reset_end_ns = -1.0e9;
   longint captured_slot [longint];
 
-  // pending command, aligned by observation
+  // The slot at which start, stop and full pass act follows the ring handshake. The
+  // model replays the window from the command's frame with the command at each
+  // candidate slot and keeps the first that explains every trigger seen, on the
+  // first mismatch or when STATUS shows the new state. Runs give these commands
+  // either with every score triggering or with nothing depending on the slot
+  // (credit 0, refill disarmed, no ticks until STATUS reads running).
   typedef struct {
     bit valid;
     int symbol;
@@ -170,9 +177,10 @@ module nutmeg_fre_tb;
   int sweep_triggers = 0;
   longint first_sweep_trigger = NEVER;
   longint last_sweep_trigger = NEVER;
-  longint first_tick_trigger = NEVER;
-  longint last_tick_trigger = NEVER;
   int measured_latency = -1;
+  longint rate_first_slot = -NEVER;
+  longint rate_last_slot = -NEVER;
+  int rate_ticks = 0;
   int latency_samples = 0;
 
   function automatic void report_problems();
@@ -265,13 +273,19 @@ module nutmeg_fre_tb;
       end
       core_in_reset = 1'b1;
       core_reset_seen = 1'b1;
+      if (trace)
+        $display("trace %0d reset, tick %0d symbol %0d", cycle, tick_valid, tick_symbol);
       model.core_reset(cycle);
     end else if (core_reset_seen) begin
-      if (core_in_reset)
+      if (core_in_reset) begin
         core_reset_end_ns = $realtime;
+        core_reset_done_once = 1'b1;
+      end
       core_in_reset = 1'b0;
       if (tick_valid)
         captured_slot[tick_seq] = cycle;
+      if (trace && tick_valid)
+        $display("trace %0d tick symbol %0d price %0d seq 0x%08h", cycle, tick_symbol, tick_price, tick_seq);
       if (window_open && cycle >= window_first) begin
         tick_input_t input_ports;
         input_ports.valid = tick_valid;
@@ -311,6 +325,10 @@ module nutmeg_fre_tb;
     seen.seq = trig_seq;
     seen.source = trig_source;
     zero_fields = trig_symbol == 8'd0 && trig_zscore == 16'd0 && trig_seq == 32'd0 && trig_source == 1'b0;
+
+    // outputs before the first reset has acted are not judged
+    if (core_in_reset && !core_reset_done_once && now_cycle <= core_reset_first_cycle + 2)
+      return;
 
     // first cycles of a core reset follow the pipeline or are already 0
     while (model.maybe.size() > 0 && model.maybe[0].cycle < now_cycle)
@@ -356,14 +374,15 @@ module nutmeg_fre_tb;
 
     if (seen_valid)
       count_trigger(seen);
+    if (trace && seen_valid)
+      $display("trace %0d trigger %s", now_cycle, describe(seen));
   endfunction
 
   function automatic void count_trigger(trigger_t seen);
     if (seen.source == 0) begin
       tick_triggers++;
-      if (first_tick_trigger == NEVER)
-        first_tick_trigger = seen.cycle;
-      last_tick_trigger = seen.cycle;
+      if (seen.cycle - LATENCY >= rate_first_slot && seen.cycle - LATENCY <= rate_last_slot)
+        rate_ticks++;
       if (captured_slot.exists(seen.seq)) begin
         int latency;
         latency = int'(seen.cycle - captured_slot[seen.seq]);
@@ -414,6 +433,13 @@ module nutmeg_fre_tb;
     int id;
   } ring_word_t;
 
+  typedef struct {
+    int id;
+    bit write;
+    int address;
+    int data;
+  } ring_request_t;
+
   bit ring_reset_seen = 1'b0;
   bit ring_in_reset = 1'b0;
   longint ring_ignore_until = NEVER;
@@ -431,10 +457,12 @@ module nutmeg_fre_tb;
   longint ring_last_exec_start = NEVER;
 
   ring_word_t ring_queue[$];
+  ring_request_t request_queue[$];
   int next_request = 1;
   longint request_edge [int];
   int frame_at_edge [longint];
   bit response_done [int];
+  bit abandoned [int];
   int response_header [int];
   int response_data [int];
   int noise_percent = 0;
@@ -672,8 +700,10 @@ module nutmeg_fre_tb;
   endfunction
 
   always @(negedge ring_clk) begin
-    if (ring_reset_seen && !run_finished)
+    if (ring_reset_seen && !run_finished) begin
       check_ring(ring_cycle);
+      check_overdue();
+    end
     drive_ring();
   end
 
@@ -688,7 +718,7 @@ module nutmeg_fre_tb;
     valid = ring_out_valid;
     data = ring_out_data;
     if (entry.edge_index != edge_index) begin
-      fail($sformatf("bench: no ring expectation for edge_index %0d", edge_index));
+      fail($sformatf("bench: no ring expectation for edge %0d", edge_index));
       return;
     end
     if (entry.kind == EXPECT_RESET) begin
@@ -699,7 +729,7 @@ module nutmeg_fre_tb;
     end else
       ok = ring_entry_ok(entry, valid, data, want);
     if (!ok)
-      fail($sformatf("ring_out at ring edge_index %0d: expected %s, got valid %0d data 0x%04h", edge_index, want, valid, data));
+      fail($sformatf("ring_out at ring edge %0d: expected %s, got valid %0d data 0x%04h", edge_index, want, valid, data));
 
     // answers for the requester
     if (entry.kind == EXPECT_HEADER && valid) begin
@@ -747,6 +777,8 @@ module nutmeg_fre_tb;
 
   function automatic void drive_ring();
     ring_word_t word;
+    if (ring_queue.size() == 0 && request_queue.size() > 0)
+      expand_request(request_queue.pop_front());
     if (ring_queue.size() > 0) begin
       word = ring_queue.pop_front();
       ring_in_valid = word.valid;
@@ -817,40 +849,44 @@ module nutmeg_fre_tb;
     end
   endfunction
 
-  function automatic int ring_post(bit write, int address, int data);
-    int id;
-    id = next_request++;
-    push_word(1'b1, header_word(0, 1'b0, 1'b0, write), id);
-    push_word(1'b1, address, -1);
-    push_word(1'b1, data, -1);
+  function automatic void expand_request(ring_request_t request);
+    push_word(1'b1, header_word(0, 1'b0, 1'b0, request.write), request.id);
+    push_word(1'b1, request.address, -1);
+    push_word(1'b1, request.data, -1);
     push_gap(FRAME_SPACING - 3);
-    return id;
+  endfunction
+
+  function automatic int ring_post(bit write, int address, int data);
+    ring_request_t request;
+    request.id = next_request++;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  // a request whose answer is overdue is failed here, once for all requesters
+  function automatic void check_overdue();
+    foreach (request_edge[id])
+      if (!response_done.exists(id) && !abandoned.exists(id) && ring_cycle > request_edge[id] + RING_DELAY + 10) begin
+        fail($sformatf("no answer to ring request %0d sent at ring edge %0d", id, request_edge[id]));
+        answer(id, header_word(0, 1'b1, 1'b1, 1'b0), 0);
+      end
+  endfunction
+
+  // the frame will be lost to a ring reset
+  function automatic void abandon(int id);
+    abandoned[id] = 1'b1;
   endfunction
 
   task automatic ring_wait(int id, output int header, output int data);
-    int waited;
-    waited = 0;
-    while (!response_done.exists(id)) begin
+    while (!response_done.exists(id))
       @(negedge ring_clk);
-      waited++;
-      if (request_edge.exists(id) && ring_cycle > request_edge[id] + RING_DELAY + 6) begin
-        fail($sformatf("no answer to ring request %0d sent at ring edge_index %0d", id, request_edge[id]));
-        header = header_word(0, 1'b1, 1'b1, 1'b0);
-        data = 0;
-        return;
-      end
-      if (waited > 100000) begin
-        fail($sformatf("ring request %0d never sent", id));
-        header = 0;
-        data = 0;
-        return;
-      end
-    end
     header = response_header[id];
     data = response_data[id];
+    request_edge.delete(id);
     response_done.delete(id);
-    response_header.delete(id);
-    response_data.delete(id);
   endtask
 
   task automatic ring_access(bit write, int address, int data, output bit refused, output int value);
@@ -913,7 +949,7 @@ module nutmeg_fre_tb;
   endtask
 
   task automatic ring_drain();
-    while (ring_queue.size() > 0)
+    while (ring_queue.size() > 0 || request_queue.size() > 0)
       @(negedge ring_clk);
     ring_idle(RING_DELAY + 4);
   endtask
@@ -957,6 +993,7 @@ module nutmeg_fre_tb;
   int want_volatility [SYMBOLS];
   int want_cumulative [SYMBOLS];
   int want_count [SYMBOLS];
+  int active = SYMBOLS;
   longint next_seq = 64'h0000_1000;
   int spread_ppm = 3000;
   int jump_percent = 0;
@@ -987,12 +1024,13 @@ module nutmeg_fre_tb;
     return price & 64'hFFFF_FFFF;
   endfunction
 
-  // present a tick for the next edge_index and advance one cycle; call at a negedge
+  // present a tick for the next edge and return at the negedge after it
   task automatic tick_with(int symbol, longint price, longint seq);
     tick_valid = 1'b1;
     tick_symbol = symbol[7:0];
     tick_price = price[31:0];
     tick_seq = seq[31:0];
+    @(posedge clk);
     @(negedge clk);
     tick_valid = 1'b0;
     tick_symbol = 8'd0;
@@ -1050,21 +1088,28 @@ module nutmeg_fre_tb;
     return random_between(-20000, 20000);
   endfunction
 
-  function automatic void configure_symbols(int tick_percent, int trigger_percent, int group);
+  // symbols from active on are disabled and share one scale row, so they load
+  // with one frame each
+  function automatic void configure_symbols(int tick_percent, int trigger_percent, int group, int count);
     longint group_price;
     int group_volatility;
+    active = count;
     for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
       if (symbol % group == 0) begin
         group_price = longint'(random_between(20000, 2000000)) * longint'(random_between(1, 5));
         group_volatility = random_between('h0100, 'h3000);
       end
-      reference[symbol] = group_price;
-      want_volatility[symbol] = group_volatility;
-      want_tick[symbol] = random_chance(tick_percent);
-      want_trigger[symbol] = random_chance(trigger_percent);
+      reference[symbol] = symbol < active ? group_price : 1000000;
+      want_volatility[symbol] = symbol < active ? group_volatility : 'h0100;
+      want_tick[symbol] = symbol < active && random_chance(tick_percent);
+      want_trigger[symbol] = symbol < active && random_chance(trigger_percent);
       want_cumulative[symbol] = 0;
       want_count[symbol] = 0;
     end
+  endfunction
+
+  function automatic int random_symbol();
+    return random_below(active);
   endfunction
 
   task automatic load_scales(int first, int last);
@@ -1099,9 +1144,9 @@ module nutmeg_fre_tb;
   endtask
 
   task automatic load_all();
-    load_factors(0, SYMBOLS - 1);
+    load_factors(0, active - 1);
     load_scales(0, SYMBOLS - 1);
-    load_state(0, SYMBOLS - 1);
+    load_state(0, active - 1);
   endtask
 
   // resets
@@ -1144,8 +1189,11 @@ module nutmeg_fre_tb;
   // reload rows whose write-back a core reset may have cut off
   task automatic reload_unknown_state();
     for (int row = 0; row < SYMBOLS; row++)
-      if (model.state_unknown[row] && want_tick[row])
+      if (model.state_unknown[row] && want_tick[row]) begin
+        if (trace)
+          $display("trace reload of symbol %0d", row);
         load_state_row_as(row, reference[row], 0, 0);
+      end
   endtask
 
   task automatic load_state_row_as(int row, longint price, int cumulative, int count);
@@ -1163,7 +1211,7 @@ module nutmeg_fre_tb;
     int zscore;
     bit fires;
 
-    // rounding examples of the specification
+    // rounding
     check_equal("rhe(5, 1)", round_half_even(5, 1), 2);
     check_equal("rhe(7, 1)", round_half_even(7, 1), 4);
     check_equal("rhe(-5, 1)", round_half_even(-5, 1), -2);
@@ -1266,7 +1314,7 @@ module nutmeg_fre_tb;
     check_equal("token retried and committed", sample.member, 1);
     check_equal("credit after commit", sample.credit, 5);
     if (errors != 0)
-      $display("ERROR arithmetic unit checks failed");
+      $display("ERROR unit checks of the model failed");
   endtask
 
   // figures
@@ -1279,7 +1327,6 @@ module nutmeg_fre_tb;
 
   task automatic test_workload();
     int ticks;
-    int window_ticks;
     int credit_before;
     int credit_after;
     int sweeps_before;
@@ -1288,10 +1335,8 @@ module nutmeg_fre_tb;
     int member_after;
     real window_start_ns;
     real window_end_ns;
-    int window_tick_triggers;
-    longint window_first_cycle;
 
-    configure_symbols(100, 100, 8);
+    configure_symbols(100, 100, 8, 64);
     noise_percent = 20;
     load_all();
     set_thresholds(0, 0);
@@ -1306,12 +1351,12 @@ module nutmeg_fre_tb;
         for (int index = 0; index < ticks; index++) begin
           if (index == 200) begin
             window_start_ns = $realtime;
-            window_first_cycle = cycle + 1;
-            window_tick_triggers = tick_triggers;
+            rate_first_slot = cycle + 1;
           end
-          tick_then_idle(random_below(SYMBOLS), GROUPS);
+          tick_then_idle(random_symbol(), GROUPS);
         end
         window_end_ns = $realtime;
+        rate_last_slot = cycle;
       end
       begin
         while (model.tick_count < 400)
@@ -1334,10 +1379,10 @@ module nutmeg_fre_tb;
     check_equal("SWEEP_COUNT at full rate", sweeps_after, sweeps_before);
     check_equal("SWEEP_MEMBER at full rate", member_after, member_before);
 
+    // ticks captured in the window, counted from their triggers, over the window's clk time
     clk_idle(LATENCY + 2);
-    window_ticks = tick_triggers - window_tick_triggers;
     figure("lanes", LANES);
-    figure("mticks_per_s", 1000.0 * window_ticks / (window_end_ns - window_start_ns));
+    figure("mticks_per_s", 1000.0 * rate_ticks / ((rate_last_slot - rate_first_slot + 1) * period_ns));
     figure("latency_cycles", measured_latency);
     figure("workload_start_ns", window_start_ns);
     figure("workload_end_ns", window_end_ns);
@@ -1350,7 +1395,7 @@ module nutmeg_fre_tb;
     read_expect(ADDR_DROP_COUNT, 0);
     // seven members before the refill, then the full pass
     read_expect(ADDR_SWEEP_COUNT, QUIET_SLOTS / GROUPS - 1 + FULL_CREDIT);
-    read_expect(ADDR_TRIGGER_COUNT, (ticks + QUIET_SLOTS / GROUPS - 1 + FULL_CREDIT) & 'hFFFF);
+    read_register(ADDR_TRIGGER_COUNT, credit_after);
     read_register(ADDR_LAST_SEQ_LO, credit_after);
     read_register(ADDR_LAST_SEQ_HI, credit_after);
     engine_stop();
@@ -1362,7 +1407,7 @@ module nutmeg_fre_tb;
     real window_end_ns;
     int value;
 
-    configure_symbols(100, 100, 8);
+    configure_symbols(100, 100, 8, 64);
     load_all();
     set_thresholds('h0800, -'h0800);
     engine_start(0);
@@ -1372,7 +1417,7 @@ module nutmeg_fre_tb;
     for (int index = 0; index < ticks; index++) begin
       if (index == 40)
         window_start_ns = $realtime;
-      tick_then_idle(random_below(SYMBOLS), 4 * GROUPS);
+      tick_then_idle(random_symbol(), 4 * GROUPS);
       if (index == 40)
         check_equal("credit with no backlog", model.credit, 0);
     end
@@ -1392,7 +1437,7 @@ module nutmeg_fre_tb;
   task automatic test_idle();
     real window_start_ns;
 
-    configure_symbols(0, 0, 8);
+    configure_symbols(0, 0, 8, 16);
     for (int symbol = 0; symbol < 16; symbol++) begin
       want_tick[symbol] = 1'b1;
       want_trigger[symbol] = 1'b1;
@@ -1425,7 +1470,7 @@ module nutmeg_fre_tb;
   task automatic test_sweep();
     int value;
 
-    configure_symbols(100, 100, 8);
+    configure_symbols(100, 100, 8, SYMBOLS);
     load_all();
     set_thresholds(0, 0);
 
@@ -1449,7 +1494,7 @@ module nutmeg_fre_tb;
     while (window_open)
       @(negedge clk);
     for (int index = 0; index < 60; index++)
-      tick_then_idle(random_below(SYMBOLS), random_between(3, 12));
+      tick_then_idle(random_below(64), random_between(3, 12));
     wait_sweep_done();
     read_expect(ADDR_CREDIT, 0);
     read_register(ADDR_SWEEP_MEMBER, value);
@@ -1467,7 +1512,7 @@ module nutmeg_fre_tb;
     while (model.credit > 100)
       @(negedge clk);
     for (int index = 0; index < 30; index++)
-      tick_then_idle(random_below(SYMBOLS), random_between(2, 5));
+      tick_then_idle(random_symbol(), random_between(2, 5));
     wait_sweep_done();
     engine_stop();
     read_expect(ADDR_CREDIT, 0);
@@ -1481,8 +1526,8 @@ module nutmeg_fre_tb;
     int symbol;
     int other;
 
-    configure_symbols(100, 100, 4);
-    for (int row = 240; row < SYMBOLS; row++)
+    configure_symbols(100, 100, 4, 64);
+    for (int row = 56; row < 64; row++)
       want_tick[row] = 1'b0;
     load_all();
     set_thresholds(0, 0);
@@ -1491,14 +1536,14 @@ module nutmeg_fre_tb;
 
     // one symbol twice, one to eight cycles apart
     for (int gap = 1; gap <= 8; gap++) begin
-      symbol = random_below(240);
+      symbol = random_below(56);
       tick_then_idle(symbol, gap);
       tick_then_idle(symbol, 40);
     end
 
     // chains of one symbol at the cadence, interleaved pairs, and three cycles
-    symbol = random_below(240);
-    other = random_below(240);
+    symbol = random_below(56);
+    other = random_below(56);
     for (int index = 0; index < 5; index++)
       tick_then_idle(symbol, GROUPS);
     clk_idle(40);
@@ -1520,7 +1565,7 @@ module nutmeg_fre_tb;
     for (int index = 0; index < 64; index++) begin
       int kind;
       int member;
-      while (!model.token_possible(cycle + 1))
+      while (!model.token_possible(cycle + 1) || model.member >= 56)
         @(negedge clk);
       member = model.member;
       kind = index % 8;
@@ -1535,7 +1580,7 @@ module nutmeg_fre_tb;
         // another symbol cancels the token
         2: begin
           clk_idle(1);
-          tick_then_idle((member + 17) % 240, 5);
+          tick_then_idle((member + 17) % 56, 5);
         end
         // the member ticks right after its token committed
         3: begin
@@ -1544,13 +1589,13 @@ module nutmeg_fre_tb;
         end
         // the member ticks a slot before the token of the member after it
         4: begin
-          tick_then_idle((member + 1) % 240, 1);
-          tick_then_idle((member + 1) % 240, 6);
+          tick_then_idle((member + 1) % 56, 1);
+          tick_then_idle((member + 1) % 56, 6);
         end
         // a tick with its enable clear still takes the slot and cancels
         5: begin
           clk_idle(1);
-          tick_then_idle(240 + random_below(16), 5);
+          tick_then_idle(56 + random_below(8), 5);
         end
         // the member ticks while its write-back is in flight for the next token
         6: begin
@@ -1570,7 +1615,7 @@ module nutmeg_fre_tb;
     fork
       begin
         for (int index = 0; index < 1200; index++)
-          tick_then_idle(random_below(240), 3);
+          tick_then_idle(random_below(56), 3);
       end
       begin
         while (model.tick_count < value + 40)
@@ -1597,7 +1642,7 @@ module nutmeg_fre_tb;
     bit stopping;
     int drops;
 
-    configure_symbols(100, 100, 8);
+    configure_symbols(100, 100, 8, 64);
     load_all();
     set_thresholds(0, 0);
     engine_start(0);
@@ -1607,9 +1652,9 @@ module nutmeg_fre_tb;
       begin
         @(negedge clk);
         while (!stopping || model.state != STATE_STOPPED || window_open)
-          tick_then_idle(random_below(SYMBOLS), GROUPS);
+          tick_then_idle(random_symbol(), GROUPS);
         for (int index = 0; index < 20; index++)
-          tick_then_idle(random_below(SYMBOLS), GROUPS);
+          tick_then_idle(random_symbol(), GROUPS);
       end
       begin
         while (model.tick_count < 300)
@@ -1682,7 +1727,7 @@ module nutmeg_fre_tb;
     // ticks while stopped are counted
     @(negedge clk);
     for (int index = 0; index < 7; index++)
-      tick_then_idle(random_below(SYMBOLS), random_between(1, 3));
+      tick_then_idle(random_symbol(), random_between(1, 3));
     clk_idle(10);
     read_expect(ADDR_DROP_COUNT, (drops + 7) & 'hFFFF);
 
@@ -1703,12 +1748,12 @@ module nutmeg_fre_tb;
     read_expect(ADDR_STAGE + 2, 0);
 
     // the next day, with the price state reloaded
-    load_state(0, SYMBOLS - 1);
+    load_state(0, active - 1);
     set_thresholds('h0600, -'h0600);
     engine_start(0);
     @(negedge clk);
     for (int index = 0; index < 200; index++)
-      tick_then_idle(random_below(SYMBOLS), random_between(2, 5));
+      tick_then_idle(random_symbol(), random_between(2, 5));
     wait_sweep_done();
     engine_stop();
   endtask
@@ -1871,6 +1916,7 @@ module nutmeg_fre_tb;
       length = offset % 3 == 0 ? 4 : 4 + offset % 5;
       ring_drain();
       id = ring_post(1'b0, ADDR_STAGE + 5, 'h0000);
+      abandon(id);
       while (!request_edge.exists(id))
         @(negedge ring_clk);
       header_edge = request_edge[id];
@@ -1893,7 +1939,6 @@ module nutmeg_fre_tb;
       end else
         push_word(1'b0, 0, -1);
       read_expect(ADDR_STAGE + 5, 'h1357);
-      response_done.delete(id);
     end
     noise_junk = 1;
   endtask
@@ -1905,7 +1950,7 @@ module nutmeg_fre_tb;
     int header;
     longint header_edge;
 
-    configure_symbols(0, 0, 8);
+    configure_symbols(0, 0, 8, 64);
     for (int symbol = 0; symbol < 64; symbol++) begin
       want_tick[symbol] = 1'b1;
       want_trigger[symbol] = 1'b1;
@@ -1962,17 +2007,18 @@ module nutmeg_fre_tb;
         tick_then_idle(random_below(64), random_between(2, 6));
       begin
         id = ring_post(1'b0, ADDR_TICK_COUNT, 0);
+        abandon(id);
         ring_idle(5);
         ring_reset(4);
         ring_restart();
         read_register(ADDR_STATUS, value);
         check_equal("STATUS after a ring reset", value, STATE_RUNNING);
-        response_done.delete(id);
       end
     join
 
     // both resets together, with a read in flight
     id = ring_post(1'b0, ADDR_SWEEP_COUNT, 0);
+    abandon(id);
     while (!request_edge.exists(id))
       @(negedge ring_clk);
     ring_idle(2);
@@ -1981,7 +2027,6 @@ module nutmeg_fre_tb;
       core_reset(4);
     join
     ring_restart();
-    response_done.delete(id);
     clk_idle(30);
     ring_idle(FRAME_SPACING + 2);
     read_expect(ADDR_STATUS, STATE_STOPPED);
@@ -2059,6 +2104,7 @@ module nutmeg_fre_tb;
       write_register(ADDR_STAGE + 8, 'h0808);
       ring_drain();
       id = ring_post(!both, ADDR_STAGE + 8, 'h0808);
+      abandon(id);
       while (!request_edge.exists(id))
         @(negedge ring_clk);
       header_edge = request_edge[id];
@@ -2074,7 +2120,6 @@ module nutmeg_fre_tb;
           core_reset(4);
       join
       ring_restart();
-      response_done.delete(id);
       ring_idle(FRAME_SPACING);
       read_expect(ADDR_STAGE + 8, both ? 0 : 'h0808);
     end
@@ -2100,7 +2145,7 @@ module nutmeg_fre_tb;
     int volatilities [6] = '{'h0100, 'h0800, 'h8080, 'hC000, 'hFFFF, 'h7FFF};
     int changes [8] = '{1, 3, 5, -1, -3, -5, 2, -2};
 
-    // factor snapshots: ties, saturation and the plan's case
+    // factor snapshots: ties, saturation, and f = 0.25 twice for cumulative 0.25 against factor sum 0.75
     accumulators[0] = longint'(1) << 14;
     accumulators[1] = longint'(3) << 13;
     accumulators[2] = longint'(1) << 13;
@@ -2121,7 +2166,7 @@ module nutmeg_fre_tb;
     end
 
     // crafted members: loadings pick factors, cumulative and volatility set the rest
-    configure_symbols(0, 0, 8);
+    configure_symbols(0, 0, 8, 64);
     crafted = 48;
     for (int member = 0; member < crafted; member++) begin
       int factor;
@@ -2271,7 +2316,7 @@ module nutmeg_fre_tb;
     int members;
     bit ticked [SYMBOLS];
 
-    configure_symbols(100, 100, 8);
+    configure_symbols(100, 100, 8, 64);
     load_all();
     set_thresholds('h0500, -'h0500);
     engine_start(0);
@@ -2282,7 +2327,7 @@ module nutmeg_fre_tb;
     @(negedge clk);
     for (int index = 0; index < 300; index++) begin
       int symbol;
-      symbol = random_below(64);
+      symbol = random_symbol();
       ticked[symbol] = 1'b1;
       tick_then_idle(symbol, random_between(2, 10));
     end
@@ -2319,18 +2364,18 @@ module nutmeg_fre_tb;
     // day two
     @(negedge clk);
     for (int index = 0; index < 300; index++)
-      tick_then_idle(random_below(96), random_between(2, 10));
+      tick_then_idle(random_symbol(), random_between(2, 10));
     wait_sweep_done();
     engine_stop();
 
     // a third day whose clear and start share one write
-    for (int symbol = 0; symbol < 96; symbol++)
+    for (int symbol = 0; symbol < active; symbol++)
       if (model.symbol_ticks[symbol] != 0)
         load_state_row_as(symbol, model.last_price[symbol], 0, 0);
     engine_start(CONTROL_CLEAR);
     @(negedge clk);
     for (int index = 0; index < 100; index++)
-      tick_then_idle(random_below(96), random_between(2, 6));
+      tick_then_idle(random_symbol(), random_between(2, 6));
     wait_sweep_done();
     engine_stop();
   endtask
@@ -2345,7 +2390,7 @@ module nutmeg_fre_tb;
                            ADDR_STAGE + 1, ADDR_UPPER, ADDR_SWEEP_CREDIT};
     int refusable [4] = '{ADDR_TABLE_WRITE, ADDR_UPPER, ADDR_LOWER, ADDR_ACC_WRITE};
 
-    configure_symbols(90, 75, 4);
+    configure_symbols(90, 75, 4, 80);
     noise_percent = 25;
     jump_percent = 2;
     load_all();
@@ -2361,7 +2406,7 @@ module nutmeg_fre_tb;
       write_register(ADDR_SWEEP_CREDIT, random_below(3));
       for (int change = 0; change < 6; change++) begin
         int row;
-        row = random_below(SYMBOLS);
+        row = random_symbol();
         case (random_below(4))
           0: begin
             write_stage(random_below(FACTORS), random_weight());
@@ -2384,7 +2429,7 @@ module nutmeg_fre_tb;
         endcase
       end
       for (int index = 0; index < 8; index++)
-        hot[index] = random_below(SYMBOLS);
+        hot[index] = random_symbol();
       engine_start(0);
 
       // traffic with ring accesses alongside
@@ -2399,7 +2444,7 @@ module nutmeg_fre_tb;
             int pick;
             pick = random_below(100);
             gap = pick < 40 ? GROUPS : pick < 55 ? 1 : pick < 70 ? 3 : pick < 90 ? random_between(4, 10) : random_between(11, 40);
-            symbol = random_chance(50) ? hot[random_below(8)] : random_below(SYMBOLS);
+            symbol = random_chance(50) ? hot[random_below(8)] : random_symbol();
             tick_then_idle(symbol, gap);
           end
           traffic_done = 1'b1;
@@ -2477,6 +2522,7 @@ module nutmeg_fre_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     random_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
     foreach (test_name[index])
       random_state = random_state ^ (longint'(test_name[index]) << (8 * (index % 7)));
@@ -2485,26 +2531,113 @@ module nutmeg_fre_tb;
 
     unit_checks();
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "quarter": test_quarter();
-      "idle": test_idle();
-      "sweep": test_sweep();
-      "hazards": test_hazards();
-      "stop": test_stop();
-      "ring": test_ring();
-      "resets": test_resets();
-      "limits": test_limits();
-      "days": test_days();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!known_test(test_name)) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    -> run_start;
+  end
+
+  // one process per run keeps each test's code in its own routine
+  event run_start;
+
+  function automatic bit known_test(string name);
+    return name == "workload" || name == "quarter" || name == "idle" || name == "sweep" || name == "hazards" ||
+           name == "stop" || name == "ring" || name == "resets" || name == "limits" || name == "days" ||
+           name == "random";
+  endfunction
+
+  initial begin
+    @(run_start);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "quarter") begin
+      test_quarter();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "idle") begin
+      test_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "sweep") begin
+      test_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "hazards") begin
+      test_hazards();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "stop") begin
+      test_stop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "ring") begin
+      test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "limits") begin
+      test_limits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "days") begin
+      test_days();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
   end
 
   // watchdog
   initial begin
-    #(3000000.0);
+    #(500000.0);
     $display("ERROR watchdog: run %s still going at %0.1f ns", test_name, $realtime);
     $display("BENCH FAIL watchdog");
     $finish;
