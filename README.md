@@ -25,7 +25,7 @@ from `signoff run --only lock,design,bench,mutants` (`make function`).
 | clock at SS with OCV | 941 ps | worst slack +31.4 ps after placement, ideal clock | run 2 |
 | hold (SS and FF) | 0 ps with 8 ps uncertainty | -0.3 ps (SS), -6.3 ps (FF) before hold repair | run 2 |
 | placed cells | about 50,000 | 53,704 | run 2 |
-| sustained tick rate | 531 M ticks/s at six lanes | 535.3 (bench window count) | bench, +test=workload |
+| sustained tick rate | 531 M ticks/s at six lanes | 531.35 | bench, +test=workload |
 | latency | at most 24 cycles at six lanes | 23, every tick-source trigger checked | bench, +test=workload |
 | full sweep | every 512 cycles | 512 | bench, +test=sweep |
 | floorplan | 52% utilization, 1.5:1 | 52.6% at floorplan, 1.502:1 | run 2, make check-floorplan |
@@ -53,10 +53,10 @@ KLayout, as installed.
 
 ## Status
 
-- Bench: eight of twelve runs pass on the RTL. `+test=resets` and the two
-  random runs disagree with the reference model, and are listed in
-  signoff/pending until the cause is found. Mutants cannot run until every
-  run passes.
+- Bench: nine of twelve runs pass on the RTL. `+test=resets` and the two
+  random runs fail on two RTL faults at core reset (a stray price-state
+  write, and a ring request executed after a short core reset), listed in
+  signoff/pending. Mutants cannot run until every run passes.
 - Layout: placed at 941 ps. Clock tree, routing, GDS and the whole sign-off
   run have not been made. `make signoff` does not exist yet.
 - The design is flat, so flat timing across a hierarchy does not apply.
