@@ -6,21 +6,29 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# The M9 straps are the block's supply pins. M6 and M8 both run east-west,
-# so the M8 straps take stacked vias from the M5 stripes, across M7.
-# pdngen's default via arrays break the deck's cut spacing above M5, so
-# those stacks and the M8 to M9 vias get explicit cut pitches.
+# The M9 straps are the block's supply pins. Layers alternate from M5 up:
+# M5 stripes run north-south, M6 east-west, M7 straps north-south, M8
+# east-west and M9 north-south, and each pair of neighbours is joined where
+# they cross. Run 8 joined M5 to M8 by stacked vias through M6 and M7 under
+# each M8 strap, and those stacks left M6 landing pads 1.6 um tall, over the
+# deck's 640 nm limit on an M6 shape's height (M6.W.2), and V7 cuts without
+# their 11 nm M7 enclosure (V7.M7.EN.1). M7 straps of 0.544 um (on the
+# layer's width table, and an odd multiple of its 32 nm minimum) take their
+# place. pdngen's default via arrays set cuts 34 nm apart above M5, and the
+# deck wants 45, so the M6 to M7 and M8 to M9 vias get explicit cut pitches.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 21.6 -offset 12.8
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grids

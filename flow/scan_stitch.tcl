@@ -130,6 +130,7 @@ for {set chain 0} {$chain < 7} {incr chain} {
 lappend chains [snake [dict get $domains ring_clk] $column]
 
 set stitched 0
+set port_buffers 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set flops [lindex $chains $chain]
     if {![llength $flops]} {
@@ -187,9 +188,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
         $load disconnect
         $load connect $previous
     } else {
+        # A port that the constant reached directly gets a buffer of its
+        # own, as every other output port has, placed on the chain's last
+        # flop for detailed placement to legalize.
         set constant $net
         $port disconnect
-        $port connect $previous
+        set last [lindex $flops end]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+        set buffered [odb::dbNet_create $block "scan_out_port_$chain"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $buffered
+        $port connect $buffered
+        set box [$last getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
     }
     set tie [driver_of $constant]
     if {$tie ne "NULL" && [llength [$constant getITerms]] == 1 && ![llength [$constant getBTerms]]} {
@@ -201,6 +214,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     incr stitched [llength $flops]
 }
 utl::info FLW 944 "$stitched flops stitched, [dict size $first_stages] synchronizer first stages kept off the chain ends"
+if {$port_buffers} {
+    global_connect
+}
+utl::info FLW 945 "$port_buffers scan_out port buffers added"
 
 estimate_parasitics -placement
 check_timing_constraints

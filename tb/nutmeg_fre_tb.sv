@@ -2263,6 +2263,12 @@ module nutmeg_fre_tb;
     reference[63] = 64'hFFFF_0000;
     load_scales(48, 63);
     load_state(48, 63);
+    // loadings are SRAM contents that no reset clears (specification,
+    // reset section): rows 48 to 63 are written as zero, not assumed
+    for (int factor = 0; factor < FACTORS; factor++)
+      write_stage(factor, 0);
+    for (int row = 48; row < 64; row++)
+      table_write(TABLE_LOADINGS, row);
     for (int factor = 0; factor < FACTORS; factor++)
       write_stage(factor, factor % 2 ? 'h7FFF : -'h8000);
     for (int row = 48; row < 64; row++)

@@ -61,8 +61,8 @@ KLayout, as installed.
 ## Status
 
 - Run 8 (runs/run8_route.rst) is routed and streamed to GDS. The whole
-  `signoff run` fails on gate-level simulation of the limits run, crossing
-  entries, power-grid DRC, setup (-16.4 ps) and hold (-8.7 ps), port-register
+  `signoff run` failed on gate-level simulation of the limits run (a bench
+  fault, since mended; see RTL freeze below), crossing entries, power-grid DRC, setup (-16.4 ps) and hold (-8.7 ps), port-register
   skew, clock and data slew, scan_out buffers and the record; each is a row
   in signoff/pending.
 - Own checks on run 8's netlist: scan shift, four-state, gated share and SLVT
@@ -71,7 +71,17 @@ KLayout, as installed.
 - The result rebuilds with `make signoff` at the default FLOW_THREADS (14);
   placement differs with the thread count.
 - The design is flat, so flat timing across a hierarchy does not apply.
-- RTL freeze is not declared: the gate netlists fail the limits run.
+- RTL freeze: the RTL is frozen at commit faf27b6, the RTL of runs 6 to 9.
+  From here an RTL change needs a reason from a report, a review finding or a
+  failing test. The gate-level limits run had failed on both netlists from
+  random start states because the bench read loading rows 48 to 63, which it
+  had never written, and the RTL run started from zeros; the bench now
+  writes them (SRAM contents survive a reset, as the specification's reset
+  section says), and the bench passes on RTL from random starts and
+  `signoff run --only gatesim` passes on run 8's netlists. No report of runs
+  6 to 8 calls for an RTL change: coverage and the gated-flop share pass, the
+  setup miss after routing (-16.4 ps) is left to repair on the routed
+  database, and the power ratios wait on the power check.
 
 ## Documents
 
