@@ -42,23 +42,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched in the layout; the RTL ties scan_out low"
 
-# ring to core: four-phase handshake
+# ring to core: four-phase handshake. Registers go by their names in the
+# netlist (the RTL's register names; the payloads' outputs are the
+# request_payload and response_payload ports of the two units).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request"]
+from = ["u_ring.request_q"]
 reason = "the ring's request level, held until acknowledged"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.acknowledge"]
+from = ["u_bridge.acknowledge_q"]
 reason = "the core's acknowledge level"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.request_payload"]
+from = ["u_ring.request_payload_q"]
+to = ["u_bridge.captured"]
 reason = "held stable while the request is high, captured under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.response_payload"]
+from = ["u_bridge.answer"]
+to = ["u_ring.answer_data", "u_ring.answer_refused"]
 reason = "held stable while the acknowledge is high, captured under the synchronized acknowledge"
