@@ -86,16 +86,27 @@ check-power: check-power-sim
 check-power-sim: $(CHECK_CELLS)
 	$(PYTHON) $(CHECKS_ROOT)/scripts/power_sim.py $(CHECK_DB) $(CHECK_CELLS) $(POWER_WORK)
 
-# reuses the activity of the last check-power
+# bad idle windows, made from the activity of the last check-power
 check-power-bad:
-	@if POWER_ACTIVITY=$(CHECKS_ROOT)/tests/cases/power_idle_swapped.txt POWER_OUT=$(CHECK_WORK)/power_bad $(POWER_REPORT) \
-		> $(CHECK_WORK)/power_bad.log 2>&1; then \
-		echo "power_ratios passed with the workload's activity as idle"; exit 1; \
-	fi
-	@grep -q "FAIL idle [0-9.]*%" $(CHECK_WORK)/power_bad.log || \
-		{ echo "power_ratios did not fail on the idle ratio"; cat $(CHECK_WORK)/power_bad.log; exit 1; }
-	@grep "power_ratios:" $(CHECK_WORK)/power_bad.log
-	@echo "power_ratios failed with the workload's activity as idle, as it must"
+	@cp $(CHECKS_ROOT)/tests/cases/power_idle_swapped.txt $(POWER_WORK)/idle_swapped.txt
+	@sed -f $(CHECKS_ROOT)/tests/cases/power_real_value.sed $(POWER_WORK)/idle.vcd > $(POWER_WORK)/idle_real.vcd
+	@awk -f $(CHECKS_ROOT)/tests/cases/power_idle_frozen.awk $(POWER_WORK)/idle.vcd > $(POWER_WORK)/idle_frozen.vcd
+	@set -e; for name in real frozen; do \
+		sed "s/^idle .*/idle idle_$$name.vcd/" $(POWER_WORK)/activity.txt > $(POWER_WORK)/idle_$$name.txt; \
+	done
+	@mkdir -p $(CHECK_WORK)/power_bad
+	@set -e; for case in swapped:"FAIL idle [0-9.]*%" real:"FAIL .*idle_real.vcd declares 1 real variables" \
+		frozen:"FAIL no value changes in .*idle_frozen.vcd"; do \
+		name=$${case%%:*}; reason=$${case#*:}; \
+		if POWER_ACTIVITY=$(POWER_WORK)/idle_$$name.txt POWER_OUT=$(CHECK_WORK)/power_bad/$$name $(POWER_REPORT) \
+			> $(CHECK_WORK)/power_bad/$$name.log 2>&1; then \
+			echo "power_ratios passed a bad idle window ($$name)"; exit 1; \
+		fi; \
+		grep -q "power_ratios: $$reason" $(CHECK_WORK)/power_bad/$$name.log || \
+			{ echo "power_ratios did not report '$$reason' ($$name)"; cat $(CHECK_WORK)/power_bad/$$name.log; exit 1; }; \
+		grep "power_ratios:" $(CHECK_WORK)/power_bad/$$name.log; \
+	done
+	@echo "power_ratios failed on every bad idle window, as it must"
 
 # gated-flop share
 GATED_SHARE = CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/gated_share.tcl

@@ -4,8 +4,9 @@ module power_dump;
 
   nutmeg_fre_tb bench ();
 
-  // power_sim.py cuts the dump at the window's end as well, in case the
-  // simulator writes values where it stops
+  // The dump holds the whole bench whatever scope is named here, and goes on
+  // past $dumpoff in Verilator, so power_sim.py keeps only the netlist's
+  // wires up to the window's end.
   real start_ns = -1.0;
   real end_ns = -1.0;
   string file_name = "activity.vcd";

@@ -44,6 +44,47 @@ foreach window {database workload idle quarter} {
     }
 }
 
+# VCD headers and activity
+# A window must declare wires and regs only. read_vcd warns about other types
+# and goes on, but takes the identifier after a real value for a time or a
+# value change. A window without value changes must fail as well, since its
+# clock power still comes from the SDC.
+foreach window {workload idle quarter} {
+    set vcd [dict get $activity $window]
+    set types [dict create]
+    set stream [open $vcd]
+    while {[gets $stream line] >= 0 && ![regexp {^\s*\$enddefinitions\M} $line]} {
+        if {[regexp {^\s*\$var\s+(\S+)} $line -> type]} {
+            dict incr types $type
+        }
+    }
+    if {[eof $stream]} {
+        fail "no \$enddefinitions in $vcd"
+    }
+    dict for {type count} $types {
+        if {$type ni {wire reg}} {
+            fail "$vcd declares $count $type variables, which read_vcd cannot read"
+        }
+    }
+    if {[dict size $types] == 0} {
+        fail "$vcd declares no variables"
+    }
+
+    set times 0
+    set changed 0
+    while {!$changed && [gets $stream line] >= 0} {
+        if {[string match "#*" $line]} {
+            incr times
+        } elseif {$times > 1 && [string trim $line] ne ""} {
+            set changed 1
+        }
+    }
+    close $stream
+    if {!$changed} {
+        fail "no value changes in $vcd after its first values"
+    }
+}
+
 file mkdir $::env(POWER_OUT)
 
 # design at the typical corner
@@ -72,7 +113,9 @@ set results [dict create]
 foreach window {workload idle quarter} {
     set log [file join $::env(POWER_OUT) $window.power.txt]
     set annotation_log [file join $::env(POWER_OUT) $window.annotation.txt]
-    read_vcd -scope $::env(POWER_SCOPE) [dict get $activity $window]
+    if {[catch {read_vcd -scope $::env(POWER_SCOPE) [dict get $activity $window]} message]} {
+        fail "read_vcd cannot read [dict get $activity $window]: $message"
+    }
     report_activity_annotation > $annotation_log
     report_power -digits 6 > $log
 

@@ -5,9 +5,10 @@ usage: power_sim.py DATABASE CELL_MODELS WORK_DIR
 
 The bench prints each window's bounds only after the window, so an RTL run
 gives them first. The gate-level run of the same test then dumps from the
-window's start, must print the same bounds and pass, and its VCD is cut at
-the window's end. With zero-delay cells the netlist moves cycle for cycle
-with the RTL, which the equal bounds confirm.
+window's start, must print the same bounds and pass, and its VCD is cut
+down to the netlist's wires and to the window's end. With zero-delay cells
+the netlist moves cycle for cycle with the RTL, which the equal bounds
+confirm.
 """
 
 import glob
@@ -20,6 +21,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 WINDOWS = ["workload", "idle", "quarter"]
+SCOPE = ["power_dump", "bench", "dut"]
 BENCH = ["model/nutmeg_fre_model.sv", "tb/nutmeg_fre_tb.sv"]
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
              "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "--x-initial", "unique", "--x-assign", "unique",
@@ -49,15 +51,81 @@ def figures(text, log):
     return {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", text, flags=re.M)}
 
 
-# Keeps the dump up to the window's end and closes it there, so that the
-# VCD spans exactly the window.
-def cut(source, target, end_ps):
+# Keeps the netlist's wires and regs up to the window's end. Verilator dumps
+# the whole bench whatever scope $dumpvars names, and read_vcd misreads the
+# bench's real values, because it takes the identifier after each one for a
+# value change or a time.
+def cut(source, target, start_ps, end_ps):
+    scope = []
+    kept = set()
+    dropped = set()
+    header = True
+    first_time = None
+    time = None
+    changes = 0
     with open(source) as reading, open(target, "w") as writing:
-        for line in reading:
-            if line.startswith("#") and int(line[1:]) >= end_ps:
-                break
-            writing.write(line)
+        for number, line in enumerate(reading, 1):
+            tokens = line.split()
+            if not tokens:
+                continue
+            unreadable = f"cannot read {source.name} line {number}: {line.strip()[:80]}"
+
+            if header:
+                if tokens[0] == "$scope" and len(tokens) == 4 and tokens[3] == "$end":
+                    scope.append(tokens[2])
+                elif tokens == ["$upscope", "$end"] and scope:
+                    scope.pop()
+                elif tokens[0] == "$var" and len(tokens) in (6, 7) and tokens[-1] == "$end":
+                    if tokens[1] not in ("wire", "reg") or scope[:len(SCOPE)] != SCOPE:
+                        dropped.add(tokens[3])
+                        continue
+                    kept.add(tokens[3])
+                elif tokens == ["$enddefinitions", "$end"]:
+                    header = False
+                    if not kept:
+                        fail(f"{source.name} has no wire under {'.'.join(SCOPE)}")
+                elif tokens[0] not in ("$version", "$date", "$comment", "$timescale") or tokens[-1] != "$end":
+                    fail(unreadable)
+                writing.write(line)
+                continue
+
+            code = tokens[0][0].lower()
+            if code == "#" and len(tokens) == 1 and tokens[0][1:].isdigit():
+                if time is not None and int(tokens[0][1:]) <= time:
+                    fail(f"time goes back in {source.name} line {number}")
+                time = int(tokens[0][1:])
+                if time >= end_ps:
+                    break
+                if first_time is None:
+                    first_time = time
+                writing.write(line)
+                continue
+            if time is None:
+                fail(unreadable)
+            if code in "01xz" and len(tokens) == 1:
+                identifier = tokens[0][1:]
+            elif code == "b" and len(tokens) == 2 and set(tokens[0][1:].lower()) <= set("01xz"):
+                identifier = tokens[1]
+            elif code in "rs" and len(tokens) == 2 and tokens[1] in dropped and tokens[1] not in kept:
+                continue
+            else:
+                fail(unreadable)
+            if identifier in kept:
+                writing.write(line)
+                changes += time > first_time
+            elif identifier not in dropped:
+                fail(f"unknown identifier in {source.name} line {number}: {line.strip()[:80]}")
         writing.write(f"#{end_ps}\n")
+
+    if header:
+        fail(f"{source.name} ends in its header")
+    if first_time is None or abs(first_time - start_ps) > 1:
+        fail(f"{source.name} starts at {first_time} ps, not at the window's start {start_ps} ps")
+    if time is None or time < end_ps:
+        fail(f"{source.name} stops at {time} ps, before the window's end {end_ps} ps")
+    if changes == 0:
+        fail(f"no netlist activity in {source.name} after its first values")
+    return len(kept), changes
 
 
 def main():
@@ -118,10 +186,10 @@ def main():
             fail(f"the {window} window is {gate_bounds} on the netlist but {bounds[window]} on the RTL, see {log}")
         if not dump.is_file():
             fail(f"no VCD from the {window} run")
-        cut(dump, work / f"{window}.vcd", round(end * 1000))
+        wires, changes = cut(dump, work / f"{window}.vcd", round(start * 1000), round(end * 1000))
         dump.unlink()
         listing.append(f"{window} {window}.vcd")
-        print(f"power_sim: {window} activity in {work / (window + '.vcd')}")
+        print(f"power_sim: {window} activity in {work / (window + '.vcd')}, {wires} signals, {changes} value changes")
     (work / "activity.txt").write_text("\n".join(listing) + "\n")
 
 
