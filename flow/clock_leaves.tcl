@@ -37,6 +37,8 @@ namespace eval nutmeg_leaves {
     variable group_max 12
     variable buffer BUFx8_ASAP7_75t_L
     variable upper_buffer BUFx12f_ASAP7_75t_L
+    variable prefix clk
+    variable only {}
 }
 
 proc nutmeg_leaves::pin_xy {iterm} {
@@ -55,6 +57,8 @@ proc nutmeg_leaves::split {kind span_um radius_um near_um min_loads} {
     variable group_max
     variable buffer
     variable upper_buffer
+    variable prefix
+    variable only
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set span [expr {$span_um * $dbu}]
@@ -67,6 +71,9 @@ proc nutmeg_leaves::split {kind span_um radius_um near_um min_loads} {
     set leaves {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength $only] && [$net getName] ni $only} {
             continue
         }
         set driver ""
@@ -165,7 +172,7 @@ proc nutmeg_leaves::split {kind span_um radius_um near_um min_loads} {
             foreach label $labels {
                 lappend iterms [dict get $by_label $label]
             }
-            set buffer_name "clk${kind}_${group_index}_[regsub -all {[^A-Za-z0-9_]} $name _]"
+            set buffer_name "${prefix}${kind}_${group_index}_[regsub -all {[^A-Za-z0-9_]} $name _]"
             set driver_inst [$driver getInst]
             # A clone loads the net above the driver, so that net must be
             # driven by a buffer of the tree: a clock gate (ICGx1) there
@@ -209,5 +216,7 @@ proc nutmeg_leaves::split {kind span_um radius_um near_um min_loads} {
     utl::info FLW 960 "$kind level: [llength $leaves] clock nets spread over $span_um um; $nets split by $count buffers ($clones clones of the driving buffer)"
 }
 
-nutmeg_leaves::split leaf 45.0 10.0 10.0 2
-nutmeg_leaves::split upper 60.0 30.0 20.0 4
+if {![info exists ::nutmeg_leaves_no_split]} {
+    nutmeg_leaves::split leaf 45.0 10.0 10.0 2
+    nutmeg_leaves::split upper 60.0 30.0 20.0 4
+}

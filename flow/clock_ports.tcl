@@ -156,4 +156,6 @@ proc nutmeg_ports::trim {} {
     utl::info FLW 975 [format "%d delay buffers taken out; port registers from %.1f to %.1f ps off the mean" $removed $low $high]
 }
 
-nutmeg_ports::trim
+if {![info exists ::nutmeg_ports_no_trim]} {
+    nutmeg_ports::trim
+}

@@ -34,8 +34,37 @@ flow-cts:
 flow-route:
 	$(ORFS) route
 
-flow-final:
-	$(ORFS) finish
+# The routed database takes an ECO round (eco.tcl) in a variant of its
+# own, eco, whose final stage and GDS are the released layout.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/nutmeg_fre/eco
+ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/nutmeg_fre/eco
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(NUTMEG_FLOW)/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ECO_SCRIPTS = $(NUTMEG_FLOW)/eco.tcl $(NUTMEG_FLOW)/eco_clock.tcl $(NUTMEG_FLOW)/eco_repair.tcl $(NUTMEG_FLOW)/spef_drop_nets.py \
+	$(NUTMEG_FLOW)/clock_ports.tcl $(NUTMEG_FLOW)/clock_leaves.tcl $(NUTMEG_ROOT)/constraints/nutmeg_fre.sdc
+
+.PHONY: flow-eco
+flow-final: flow-route
+	$(MAKE) flow-eco
+
+flow-eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/eco_start.odb: $(FLOW_RESULTS)/5_route.odb
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
+	cp -a $(FLOW_OBJECTS)/. $(ECO_OBJECTS)/
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $< $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_SCRIPTS)
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(NUTMEG_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_IN=eco_start ECO_OUT=6_1_fill
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
 
 # A hook's change is no dependency of ORFS, so these rerun a stage and
 # everything after it.
@@ -111,12 +140,12 @@ handoff: flow-final
 	$(ORFS) vars
 	for corner in slow fast; do \
 		FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) HANDOFF_CORNER=$$corner \
-		HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_OUT=$(HANDOFF) \
+		HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_OUT=$(HANDOFF) \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/handoff.tcl || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/nutmeg_fre.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/nutmeg_fre.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/nutmeg_fre.spef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/nutmeg_fre.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/nutmeg_fre.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/nutmeg_fre.spef
 	cp $(NUTMEG_ROOT)/constraints/*.sdc $(NUTMEG_FLOW)/pins_west.txt $(NUTMEG_FLOW)/pins_east.txt $(HANDOFF)/
 
 # routing congestion map of a stage's database

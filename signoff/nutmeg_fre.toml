@@ -2,12 +2,14 @@ include = "signoff/nutmeg_fre.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's results; -D results=... points at another run
+# the flow's results, synthesis in the base variant and the released layout
+# in the eco variant; -D results=... points at another run
 [vars]
-results = "build/flow/results/asap7/nutmeg_fre/base"
+base = "build/flow/results/asap7/nutmeg_fre/base"
+results = "build/flow/results/asap7/nutmeg_fre/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -1,0 +1,171 @@
+# ECO rounds on the routed database, against parasitics extracted from its
+# routing with the rules and via resistances of the final report (its slack
+# matched the sign-off's to 0.1 ps on run 8).
+#
+# One round: port registers to the mean clock arrival and clock leaves split
+# where their sinks see too much slew (eco_clock.tcl), then data slew, setup
+# and hold (eco_repair.tcl), and one detailed route of what changed. A
+# detailed route of the whole block costs as much memory as the first one
+# (about 20 GB) however little has changed, so there is one per round.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
+source $::env(FLOW_DIR)/final_setup.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(NUTMEG_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+proc eco_extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
+}
+
+set ::nutmeg_ports_no_trim 1
+source $::env(FLOW_DIR)/clock_ports.tcl
+proc eco_report {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set slew [sta::max_slew_check_slack]
+    utl::info FLW 980 [format "%s: setup %.1f ps, hold %.1f ps, worst slew slack %.1f ps" $label $setup $hold $slew]
+
+    # port registers against the mean at the slow corner
+    set names [nutmeg_ports::registers]
+    set mean [mean_clock_arrival clk slow]
+    set offsets {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {$name in $names} {
+            lappend offsets [list $name [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]]
+        }
+    }
+    set offsets [lsort -real -index 1 $offsets]
+    lassign [lindex $offsets 0] early_name early
+    lassign [lindex $offsets end] late_name late
+    utl::info FLW 979 [format "%s: port registers %.1f ps (%s) to %.1f ps (%s) off the mean at the slow corner" \
+        $label $early $early_name $late $late_name]
+}
+
+eco_extract $::env(ECO_IN)
+eco_report "before the ECO"
+
+# every cell's master and place, and every net's pins, to find what the
+# pass changed
+set block [ord::get_db_block]
+proc eco_cell {inst} {
+    set box [$inst getBBox]
+    return [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+proc eco_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [eco_cell $inst]
+}
+set pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins [$net getName] [eco_pins $net]
+    }
+}
+
+remove_fillers
+
+source $::env(FLOW_DIR)/eco_clock.tcl
+
+# The nets that the clock step changed keep placement estimates (clock wires
+# on M5, as at the tree), and every other net its extracted parasitics. The SDC is read again, since the port
+# budgets count from the registers' mean clock arrival.
+set changed {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins $name] && [dict get $pins $name] ne [eco_pins $net]} {
+        lappend changed $name
+    }
+}
+set listing [open $::env(RESULTS_DIR)/eco_clock_nets.txt w]
+puts $listing [join $changed "\n"]
+close $listing
+exec python3 $::env(FLOW_DIR)/spef_drop_nets.py $::env(RESULTS_DIR)/$::env(ECO_IN).spef \
+    $::env(RESULTS_DIR)/eco_clock_nets.txt $::env(RESULTS_DIR)/eco_kept.spef
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_spef -corner slow $::env(RESULTS_DIR)/eco_kept.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_kept.spef
+read_sdc $::env(NUTMEG_SDC)
+set_propagated_clock [all_clocks]
+eco_report "after the clock step, [llength $changed] nets estimated"
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "clock"} {
+    report_checks -path_delay max -format full_clock_expanded -digits 1 -group_path_count 3 -endpoint_path_count 1
+    report_checks -path_delay min -format full_clock_expanded -digits 1 -group_path_count 3 -endpoint_path_count 1
+    exit
+}
+
+source $::env(FLOW_DIR)/eco_repair.tcl
+
+detailed_placement
+check_placement -verbose
+eco_report "after repair, estimated where changed"
+
+# a trial stops here, before any routing
+if {[info exists ::env(ECO_TRIAL)]} {
+    exit
+}
+
+# wires of every net whose pins changed, or that meets a new, resized or
+# moved cell, are rerouted
+set edited {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [eco_pins $net]} {
+        dict set edited $name 1
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [eco_cell $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set edited [$net getName] 1
+        }
+    }
+}
+set rerouted 0
+foreach name [dict keys $edited] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+utl::info FLW 981 "[dict size $edited] nets changed, $rerouted of them had wires, destroyed for rerouting"
+
+# Every net gets a new guide. The resizer's own use of incremental global
+# routing stopped repair_timing (GRT-0703) on nets whose pins the clock step
+# had moved, so the guides are made after all edits.
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_extract $::env(ECO_OUT)_check
+eco_report "after the ECO, extracted"
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc

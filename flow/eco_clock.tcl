@@ -1,0 +1,231 @@
+# Port registers to the mean clock arrival, from extracted parasitics.
+#
+# Run 8's tree met the port-register skew at placement estimates (-48 to
+# +40 ps), but extracted, the tick capture registers at the west edge came
+# 5 to 82 ps after the mean at the slow corner and the trigger output
+# registers, behind their clock gate at the east edge, 53 to 68 ps before
+# it. Only the leaves that drive port registers change, since moving a whole
+# branch moved the internal registers on it too (taking the delay buffers
+# above the tick registers' branch out cost 112 ps of setup on paths into
+# it). Where a leaf also clocks other registers, its port registers move to
+# a clone of the leaf buffer, placed at their centre, and the clone is what
+# changes. The leaf buffer of a late leaf is fed from the net as many levels up
+# as brings its port registers' middle nearest the mean, never past a clock
+# gate, and an early leaf gets buffers in series ahead of its leaf buffer,
+# each step only while every register of the leaf stays within bound_ps of
+# the mean. A level counts as the slow-corner delay of its buffer, and an
+# inserted buffer as the leaf buffer's own, both as timed before any change.
+namespace eval nutmeg_eco {
+    variable bound_ps 30.0
+    variable near_ps 15.0
+    variable buffer BUFx8_ASAP7_75t_L
+}
+
+# slow-corner clock arrival at a pin of the tree, in ps
+proc nutmeg_eco::arrival {pin} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+# the cells above a register's clock pin, nearest first
+proc nutmeg_eco::chain {name} {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+    set cells {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend cells [$inst getName]
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm CLK]
+        }
+        if {$iterm eq "NULL"} {
+            break
+        }
+    }
+    return $cells
+}
+
+proc nutmeg_eco::ports {} {
+    variable bound_ps
+    variable near_ps
+    variable buffer
+    set block [ord::get_db_block]
+    set names [nutmeg_ports::registers]
+    set mean [mean_clock_arrival clk slow]
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+
+    # port registers by the leaf buffer that drives them
+    set offset {}
+    set chains {}
+    set leaves {}
+    dict for {pin corners} $latencies {
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {$name ni $names} {
+            continue
+        }
+        dict set offset $name [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+        set cells [chain $name]
+        dict set chains $name $cells
+        dict lappend leaves [lindex $cells 0] $name
+    }
+
+    # slow-corner delay of each buffer above a port register, before any change
+    set delay {}
+    dict for {name cells} $chains {
+        foreach cell $cells {
+            if {![dict exists $delay $cell] && [string match BUF* [[[$block findInst $cell] getMaster] getName]]} {
+                dict set delay $cell [expr {[arrival $cell/Y] - [arrival $cell/A]}]
+            }
+        }
+    }
+
+    set moved 0
+    set inserted 0
+    set cloned 0
+    dict for {leaf members} $leaves {
+        set values {}
+        foreach name $members {
+            lappend values [dict get $offset $name]
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set middle [expr {($low + $high) / 2}]
+        if {abs($middle) <= $near_ps || ![dict exists $delay $leaf]} {
+            continue
+        }
+        set leaf_inst [$block findInst $leaf]
+        set cells [dict get $chains [lindex $members 0]]
+
+        # Other sinks on the leaf keep their clock: the port registers move
+        # to a clone of the leaf buffer at their centre.
+        set sinks [llength [[[$leaf_inst findITerm Y] getNet] getITerms]]
+        if {$sinks - 1 > [llength $members]} {
+            set clone [odb::dbInst_create $block [$leaf_inst getMaster] "eco_portleaf_[regsub -all {[^A-Za-z0-9_]} $leaf _]"]
+            set clone_net [odb::dbNet_create $block "[$clone getName]_net"]
+            $clone_net setSigType CLOCK
+            [$clone findITerm A] connect [[$leaf_inst findITerm A] getNet]
+            [$clone findITerm Y] connect $clone_net
+            set x 0
+            set y 0
+            foreach name $members {
+                set register [$block findInst $name]
+                set clock [$register findITerm CLK]
+                $clock disconnect
+                $clock connect $clone_net
+                set box [$register getBBox]
+                incr x [$box xMin]
+                incr y [$box yMin]
+            }
+            $clone setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+            $clone setPlacementStatus PLACED
+            $clone setSourceType TIMING
+            set leaf_inst $clone
+            incr cloned
+        }
+
+        if {$middle > 0} {
+            # late: the leaf buffer is fed from a net higher up the tree,
+            # never past a clock gate
+            set best 0
+            set best_step 0.0
+            set step 0.0
+            for {set level 1} {$level < [llength $cells]} {incr level} {
+                set cell [lindex $cells $level]
+                if {![dict exists $delay $cell]} {
+                    break
+                }
+                set step [expr {$step + [dict get $delay $cell]}]
+                if {abs($middle - $step) < abs($middle - $best_step) && $low - $step >= -$bound_ps} {
+                    set best $level
+                    set best_step $step
+                }
+            }
+            if {!$best} {
+                continue
+            }
+            set feed [[[$block findInst [lindex $cells $best]] findITerm A] getNet]
+            set input [$leaf_inst findITerm A]
+            $input disconnect
+            $input connect $feed
+            incr moved
+            utl::info FLW 983 [format "%s fed from %s, %d levels up (%.1f ps); its %d port registers were at %.1f to %.1f ps" \
+                [$leaf_inst getName] [$feed getName] $best $best_step [llength $members] $low $high]
+        } else {
+            # early: buffers in series ahead of the leaf buffer, each counted
+            # as the leaf buffer's own delay
+            set step [dict get $delay $leaf]
+            set count 0
+            while {abs($middle + ($count + 1) * $step) < abs($middle + $count * $step)
+                   && $high + ($count + 1) * $step <= $bound_ps && $count < 6} {
+                incr count
+            }
+            if {!$count} {
+                continue
+            }
+            set input [$leaf_inst findITerm A]
+            set feed [$input getNet]
+            set box [$leaf_inst getBBox]
+            for {set index 0} {$index < $count} {incr index} {
+                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] \
+                    "eco_portdelay_${index}_[regsub -all {[^A-Za-z0-9_]} [$leaf_inst getName] _]"]
+                set out [odb::dbNet_create $block "[$inst getName]_net"]
+                $out setSigType CLOCK
+                [$inst findITerm A] connect $feed
+                [$inst findITerm Y] connect $out
+                $inst setLocation [$box xMin] [$box yMin]
+                $inst setPlacementStatus PLACED
+                $inst setSourceType TIMING
+                set feed $out
+            }
+            $input disconnect
+            $input connect $feed
+            incr inserted $count
+            utl::info FLW 985 [format "%d buffers of %.1f ps ahead of %s; its %d port registers were at %.1f to %.1f ps" \
+                $count $step [$leaf_inst getName] [llength $members] $low $high]
+        }
+        foreach name $members {
+            set shift [expr {$middle > 0 ? -$best_step : $count * $step}]
+            dict set offset $name [expr {[dict get $offset $name] + $shift}]
+        }
+    }
+    set values [dict values $offset]
+    utl::info FLW 982 [format "%d leaf buffers cloned for their port registers, %d fed from higher up, %d delay buffers put in; port registers now %.1f to %.1f ps (predicted)" \
+        $cloned $moved $inserted [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Clock leaves whose sinks see more than leaf_slew_ps at the slow corner are
+# split by clones of their driver (clock_leaves.tcl), over a smaller span
+# than the tree step used. The slew there is mostly the leaf wire's, so it
+# changes little with the corner (run 8: 109 ps at the typical corner, 103
+# at the fast one, against 60 allowed).
+proc nutmeg_eco::slow_leaves {leaf_slew_ps} {
+    set nets {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $leaf_slew_ps} {
+            dict set nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+nutmeg_eco::ports
+
+set ::nutmeg_leaves_no_split 1
+source $::env(FLOW_DIR)/clock_leaves.tcl
+set nutmeg_leaves::prefix eco
+set nutmeg_leaves::only [nutmeg_eco::slow_leaves 55.0]
+utl::info FLW 987 "[llength $nutmeg_leaves::only] clock leaves over 55 ps of slew at the slow corner"
+if {[llength $nutmeg_leaves::only]} {
+    nutmeg_leaves::split leaf 20.0 10.0 5.0 2
+}
