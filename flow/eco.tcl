@@ -2,11 +2,12 @@
 # routing with the rules and via resistances of the final report (its slack
 # matched the sign-off's to 0.1 ps on run 8).
 #
-# One round: port registers to the mean clock arrival and clock leaves split
-# where their sinks see too much slew (eco_clock.tcl), then data slew, setup
-# and hold (eco_repair.tcl), and one detailed route of what changed. A
-# detailed route of the whole block costs as much memory as the first one
-# (about 20 GB) however little has changed, so there is one per round.
+# One round: port registers to the mean clock arrival (eco_clock.tcl), then
+# data slew, setup and hold (eco_repair.tcl), and one detailed route of what
+# changed. The detailed route does not converge yet: on run 9, with 1,036
+# nets rerouted and the rest keeping their wires, its first pass read
+# 724,758 violations at 30%, with the base guides read back and without,
+# and the cause was not found. ECO_TRIAL stops the round before routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 source $::env(FLOW_DIR)/final_setup.tcl
@@ -77,6 +78,14 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+
+# The global router takes the base run's guides, so that it holds a route
+# for every net while the resizer works. Without them repair_timing stopped
+# on GRT-0703 (run 8), and a fresh global route after the edits routed only
+# the nets without wires.
+source $::env(FASTROUTE_TCL)
+read_guides $::env(RESULTS_DIR)/eco_start.guide
+global_route -start_incremental
 
 source $::env(FLOW_DIR)/eco_clock.tcl
 
@@ -153,12 +162,7 @@ foreach name [dict keys $edited] {
 }
 utl::info FLW 981 "[dict size $edited] nets changed, $rerouted of them had wires, destroyed for rerouting"
 
-# Every net gets a new guide. The resizer's own use of incremental global
-# routing stopped repair_timing (GRT-0703) on nets whose pins the clock step
-# had moved, so the guides are made after all edits.
-source $::env(FASTROUTE_TCL)
-pin_access
-global_route -congestion_iterations 30 -verbose
+global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

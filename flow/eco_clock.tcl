@@ -15,9 +15,13 @@
 # each step only while every register of the leaf stays within bound_ps of
 # the mean. A level counts as the slow-corner delay of its buffer, and an
 # inserted buffer as the leaf buffer's own, both as timed before any change.
+# Leaves whose port registers' middle lies within near_ps of the mean stay:
+# the changed nets are timed on placement estimates until they are routed,
+# and on run 9 such a step moved u_tick.capture_valid from +19.9 ps
+# (extracted) to -44.0 ps (estimated), for 47 ps allowed.
 namespace eval nutmeg_eco {
     variable bound_ps 30.0
-    variable near_ps 15.0
+    variable near_ps 25.0
     variable buffer BUFx8_ASAP7_75t_L
 }
 
@@ -203,29 +207,17 @@ proc nutmeg_eco::ports {} {
         $cloned $moved $inserted [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Clock leaves whose sinks see more than leaf_slew_ps at the slow corner are
-# split by clones of their driver (clock_leaves.tcl), over a smaller span
-# than the tree step used. The slew there is mostly the leaf wire's, so it
-# changes little with the corner (run 8: 109 ps at the typical corner, 103
-# at the fast one, against 60 allowed).
-proc nutmeg_eco::slow_leaves {leaf_slew_ps} {
-    set nets {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {$slew > $leaf_slew_ps} {
-            dict set nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
-        }
-    }
-    return [dict keys $nets]
-}
-
 nutmeg_eco::ports
 
-set ::nutmeg_leaves_no_split 1
-source $::env(FLOW_DIR)/clock_leaves.tcl
-set nutmeg_leaves::prefix eco
-set nutmeg_leaves::only [nutmeg_eco::slow_leaves 55.0]
-utl::info FLW 987 "[llength $nutmeg_leaves::only] clock leaves over 55 ps of slew at the slow corner"
-if {[llength $nutmeg_leaves::only]} {
-    nutmeg_leaves::split leaf 20.0 10.0 5.0 2
+# Clock leaves whose sinks see more than 55 ps of slew at the slow corner
+# are only reported. Splitting them here by clones of their driver
+# (clock_leaves.tcl) left the drivers' own pins without a global-route guide
+# on run 9 (DRT-0222 at clkbuf_4_14__f_u_tick.clk4/Y and
+# clkbuf_4_9__f_u_tick.clk5/Y), which stopped the detailed route.
+set slow {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 55.0} {
+        dict set slow [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
 }
+utl::info FLW 987 "[dict size $slow] clock leaves over 55 ps of slew at the slow corner: [lsort [dict keys $slow]]"

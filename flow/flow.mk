@@ -34,8 +34,10 @@ flow-cts:
 flow-route:
 	$(ORFS) route
 
-# The routed database takes an ECO round (eco.tcl) in a variant of its
-# own, eco, whose final stage and GDS are the released layout.
+# An ECO round (eco.tcl) on the routed database, in a variant of its own.
+# Its detailed route does not converge yet: on run 9 it read 724,730
+# violations at 30% of its first pass, with the base run's guides and
+# without, so the released layout is still the base variant's.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/nutmeg_fre/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/nutmeg_fre/eco
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -46,8 +48,8 @@ ECO_SCRIPTS = $(NUTMEG_FLOW)/eco.tcl $(NUTMEG_FLOW)/eco_clock.tcl $(NUTMEG_FLOW)
 	$(NUTMEG_FLOW)/clock_ports.tcl $(NUTMEG_FLOW)/clock_leaves.tcl $(NUTMEG_ROOT)/constraints/nutmeg_fre.sdc
 
 .PHONY: flow-eco
-flow-final: flow-route
-	$(MAKE) flow-eco
+flow-final:
+	$(ORFS) finish
 
 flow-eco: $(ECO_RESULTS)/6_final.gds
 
@@ -55,6 +57,7 @@ $(ECO_RESULTS)/eco_start.odb: $(FLOW_RESULTS)/5_route.odb
 	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
 	cp -a $(FLOW_OBJECTS)/. $(ECO_OBJECTS)/
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(FLOW_RESULTS)/route.guide $(ECO_RESULTS)/eco_start.guide
 	cp $< $@
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_SCRIPTS)
@@ -140,12 +143,12 @@ handoff: flow-final
 	$(ORFS) vars
 	for corner in slow fast; do \
 		FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) HANDOFF_CORNER=$$corner \
-		HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_OUT=$(HANDOFF) \
+		HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_OUT=$(HANDOFF) \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/handoff.tcl || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/nutmeg_fre.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/nutmeg_fre.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/nutmeg_fre.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/nutmeg_fre.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/nutmeg_fre.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/nutmeg_fre.spef
 	cp $(NUTMEG_ROOT)/constraints/*.sdc $(NUTMEG_FLOW)/pins_west.txt $(NUTMEG_FLOW)/pins_east.txt $(HANDOFF)/
 
 # routing congestion map of a stage's database
