@@ -109,9 +109,20 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - not read
      - 7,702.8
      - run8_route.rst
+   * - 9
+     - 6
+     - GDS and whole sign-off (SIGNOFF FAIL, 24 passed); ECO round not routed
+     - 0.0 placed, -3.6 at global route, -10.1 at sign-off
+     - -5.4 at global route
+     - 69 + 709 buffers; -1.9 at FF at sign-off
+     - 0
+     - 0 in routing; 0 at sign-off DRC
+     - 58,199
+     - 7,699.6
+     - run9_route.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
-row halo. Run 6 ran at 12 threads, run 7 at 6 and run 8 at 14; placement
+row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement
 differs with the thread count. WNS in runs 5 and 6 is the flow's own figure, which also times
 ``scan_en`` at 941 ps (see run6_route.rst).
 
