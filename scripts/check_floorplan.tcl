@@ -273,8 +273,8 @@ foreach {side placed} [list west $on_west east $on_east] {
     }
 }
 
-# supply layers: rails M1 M2, stripes M5 M6, straps M8 M9, pins on M9
-# (the via stacks' own fill patches aside)
+# supply layers: rails M1 M2, stripes M5 M6, via-landing straps M7,
+# straps M8 M9, pins on M9 (the via stacks' own fill patches aside)
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -289,8 +289,8 @@ foreach name {VDD VSS} {
             }
         }
     }
-    if {[lsort [dict keys $layers]] ne {M1 M2 M5 M6 M8 M9}} {
-        miss "$name has wires on [lsort [dict keys $layers]], not on M1 M2 M5 M6 M8 M9"
+    if {[lsort [dict keys $layers]] ne {M1 M2 M5 M6 M7 M8 M9}} {
+        miss "$name has wires on [lsort [dict keys $layers]], not on M1 M2 M5 M6 M7 M8 M9"
     }
     set pin_layers {}
     foreach bterm [$net getBTerms] {
