@@ -3,11 +3,8 @@
 # matched the sign-off's to 0.1 ps on run 8).
 #
 # One round: port registers to the mean clock arrival (eco_clock.tcl), then
-# data slew, setup and hold (eco_repair.tcl), and one detailed route of what
-# changed. The detailed route does not converge yet: on run 9, with 1,036
-# nets rerouted and the rest keeping their wires, its first pass read
-# 724,758 violations at 30%, with the base guides read back and without,
-# and the cause was not found. ECO_TRIAL stops the round before routing.
+# data slew, setup and hold (eco_repair.tcl), and a detailed route of the
+# whole block from the guides. ECO_TRIAL stops the round before routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 source $::env(FLOW_DIR)/final_setup.tcl
@@ -119,7 +116,23 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "clock"} {
 
 source $::env(FLOW_DIR)/eco_repair.tcl
 
+# Cells that the round neither added, resized nor moved are locked while the
+# new and resized ones are legalised, so that the extracted parasitics of the
+# nets around them still hold.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [eco_cell $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 984 "[llength $locked] unchanged cells held in place while the rest were legalised"
 check_placement -verbose
 eco_report "after repair, estimated where changed"
 
@@ -128,8 +141,11 @@ if {[info exists ::env(ECO_TRIAL)]} {
     exit
 }
 
-# wires of every net whose pins changed, or that meets a new, resized or
-# moved cell, are rerouted
+# The detailed route starts again from the guides: every signal net loses
+# its wires and keeps its global route (the base run's, where the round left
+# it alone). Rerouting only the changed nets and keeping the rest read
+# 724,758 violations at 30% of the first pass on run 9, once the router
+# checked the kept wires. The nets that changed are listed for the log.
 set edited {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -153,17 +169,28 @@ foreach inst [$block getInsts] {
     }
 }
 set rerouted 0
-foreach name [dict keys $edited] {
-    set net [$block findNet $name]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
 }
-utl::info FLW 981 "[dict size $edited] nets changed, $rerouted of them had wires, destroyed for rerouting"
+utl::info FLW 981 "[dict size $edited] nets changed; wires of all $rerouted routed signal nets destroyed for rerouting"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$drt_args
+# antennas as in the flow's own detailed route
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$drt_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

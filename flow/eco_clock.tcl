@@ -221,3 +221,36 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 utl::info FLW 987 "[dict size $slow] clock leaves over 55 ps of slew at the slow corner: [lsort [dict keys $slow]]"
+
+# Their drivers take the SLVT flavour of their own master instead: the same
+# footprint, so no cell moves and the leaf's wires stay, and a stronger pull
+# for the same load. On run 9 both leaves were driven by BUFx16f_ASAP7_75t_L,
+# the largest clock buffer there is, and sign-off read 65.7 ps at 6 of their
+# sinks at the typical corner (60 allowed).
+set swapped 0
+foreach name [lsort [dict keys $slow]] {
+    set net [[ord::get_db_block] findNet $name]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regsub {_(L|R)$} $master {_SL} faster]} {
+            continue
+        }
+        set new [[ord::get_db] findMaster $faster]
+        if {$new eq "NULL"} {
+            utl::warn FLW 989 "no $faster for [$inst getName]"
+            continue
+        }
+        $inst swapMaster $new
+        incr swapped
+        utl::info FLW 988 "[$inst getName] on $name: $master to $faster"
+    }
+}
+set worst 0.0
+foreach pin [sta::all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+}
+utl::info FLW 990 [format "%d leaf drivers swapped; worst register clock pin slew now %.1f ps at the slow corner" $swapped $worst]
