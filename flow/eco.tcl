@@ -93,9 +93,20 @@ set changed {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $pins $name] && [dict get $pins $name] ne [eco_pins $net]} {
-        lappend changed $name
+        dict set changed $name 1
     }
 }
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] ne [eco_cell $inst]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] 1
+            }
+        }
+    }
+}
+set changed [dict keys $changed]
 set listing [open $::env(RESULTS_DIR)/eco_clock_nets.txt w]
 puts $listing [join $changed "\n"]
 close $listing
@@ -108,6 +119,11 @@ read_spef -corner fast $::env(RESULTS_DIR)/eco_kept.spef
 read_sdc $::env(NUTMEG_SDC)
 set_propagated_clock [all_clocks]
 eco_report "after the clock step, [llength $changed] nets estimated"
+set worst 0.0
+foreach pin [sta::all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+}
+utl::info FLW 986 [format "after the clock step: worst register clock pin slew %.1f ps at the slow corner" $worst]
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "clock"} {
     report_checks -path_delay max -format full_clock_expanded -digits 1 -group_path_count 3 -endpoint_path_count 1
     report_checks -path_delay min -format full_clock_expanded -digits 1 -group_path_count 3 -endpoint_path_count 1

@@ -249,8 +249,39 @@ foreach name [lsort [dict keys $slow]] {
         utl::info FLW 988 "[$inst getName] on $name: $master to $faster"
     }
 }
+# A leaf driver that the tree left far from its sinks moves to their centre,
+# since the leaf's own wire then sets their slew. On run 9 both slow leaves
+# were driven from x = 66.7 um for sinks at x = 98 to 103 um.
+set moved 0
+foreach name [lsort [dict keys $slow]] {
+    set net [[ord::get_db_block] findNet $name]
+    set xs {}
+    set ys {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$driver eq "" || [llength $xs] == 0} {
+        continue
+    }
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    set box [$driver getBBox]
+    set from [format "%.1f %.1f" [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    $driver setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    incr moved
+    utl::info FLW 991 [format "%s moved from %s um to the middle of its %d sinks (%.1f %.1f um)" \
+        [$driver getName] $from [llength $xs] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 set worst 0.0
 foreach pin [sta::all_registers -clock_pins] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
 }
-utl::info FLW 990 [format "%d leaf drivers swapped; worst register clock pin slew now %.1f ps at the slow corner" $swapped $worst]
+utl::info FLW 990 [format "%d leaf drivers swapped, %d moved; worst register clock pin slew %.1f ps at the slow corner, before the moved ones are estimated" $swapped $moved $worst]
