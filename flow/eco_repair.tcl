@@ -1,7 +1,7 @@
 # Slew first, then setup and hold. Margins cover the estimates on the nets
-# that repair changes, which are extracted only after the reroute. Run 8's
-# fast-corner hold read 9 ps better here than at sign-off; a margin of 18 ps
-# took 1,837 hold buffers on run 9.
+# that repair changes and the reroute of the whole block, which is extracted
+# only afterwards. Run 8's fast-corner hold read 9 ps better here than at
+# sign-off, and a hold margin of 18 ps took 1,837 buffers on run 9.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 12 -setup_margin 5 -verbose
