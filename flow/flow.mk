@@ -34,10 +34,9 @@ flow-cts:
 flow-route:
 	$(ORFS) route
 
-# An ECO round (eco.tcl) on the routed database, in a variant of its own.
-# Its detailed route does not converge yet: on run 9 it read 724,730
-# violations at 30% of its first pass, with the base run's guides and
-# without, so the released layout is still the base variant's.
+# The routed database takes an ECO round in a variant of its own, eco, whose
+# final stage and GDS are the released layout: eco.tcl repairs and reroutes
+# the block, and eco_vt.tcl swaps threshold voltages on its routed result.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/nutmeg_fre/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/nutmeg_fre/eco
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -48,8 +47,8 @@ ECO_SCRIPTS = $(NUTMEG_FLOW)/eco.tcl $(NUTMEG_FLOW)/eco_clock.tcl $(NUTMEG_FLOW)
 	$(NUTMEG_FLOW)/clock_ports.tcl $(NUTMEG_FLOW)/clock_leaves.tcl $(NUTMEG_ROOT)/constraints/nutmeg_fre.sdc
 
 .PHONY: flow-eco
-flow-final:
-	$(ORFS) finish
+flow-final: flow-route
+	$(MAKE) flow-eco
 
 flow-eco: $(ECO_RESULTS)/6_final.gds
 
@@ -60,14 +59,24 @@ $(ECO_RESULTS)/eco_start.odb: $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/route.guide $(ECO_RESULTS)/eco_start.guide
 	cp $< $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_SCRIPTS)
+$(ECO_RESULTS)/5_9_eco.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_SCRIPTS)
 	rm -f $@
 	$(ECO_ORFS) run RUN_SCRIPT=$(NUTMEG_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_IN=eco_start ECO_OUT=6_1_fill
+		ECO_IN=eco_start ECO_OUT=5_9_eco
 	test -s $@
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_report do-gds
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_9_eco.odb $(NUTMEG_FLOW)/eco_vt.tcl
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(NUTMEG_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt \
+		ECO_IN=5_9_eco ECO_OUT=6_1_fill
+	test -s $@
+
+# def_wire_ends.py drops wire-end stubs that the GDS stream would draw
+# shorter than the database holds them
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(NUTMEG_FLOW)/def_wire_ends.py
+	$(ECO_ORFS) do-6_report
+	python3 $(NUTMEG_FLOW)/def_wire_ends.py $(ECO_RESULTS)/6_final.def
+	$(ECO_ORFS) do-gds
 
 # A hook's change is no dependency of ORFS, so these rerun a stage and
 # everything after it.
@@ -143,12 +152,12 @@ handoff: flow-final
 	$(ORFS) vars
 	for corner in slow fast; do \
 		FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) HANDOFF_CORNER=$$corner \
-		HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_OUT=$(HANDOFF) \
+		HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_OUT=$(HANDOFF) \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/handoff.tcl || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/nutmeg_fre.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/nutmeg_fre.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/nutmeg_fre.spef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/nutmeg_fre.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/nutmeg_fre.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/nutmeg_fre.spef
 	cp $(NUTMEG_ROOT)/constraints/*.sdc $(NUTMEG_FLOW)/pins_west.txt $(NUTMEG_FLOW)/pins_east.txt $(HANDOFF)/
 
 # routing congestion map of a stage's database

@@ -4,7 +4,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 # the final results by default; point these at an earlier stage while working
-CHECK_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/nutmeg_fre/base
+CHECK_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/nutmeg_fre/eco
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_DB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef

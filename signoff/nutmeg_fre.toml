@@ -2,10 +2,11 @@ include = "signoff/nutmeg_fre.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's results; -D base=... -D results=... point at another run
+# the flow's results, synthesis in the base variant and the released layout
+# in the eco variant; -D base=... -D results=... point at another run
 [vars]
 base = "build/flow/results/asap7/nutmeg_fre/base"
-results = "build/flow/results/asap7/nutmeg_fre/base"
+results = "build/flow/results/asap7/nutmeg_fre/eco"
 
 [files]
 synth = "$base/1_2_yosys.v"
