@@ -211,8 +211,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_extract $::env(ECO_OUT)_check
-eco_report "after the ECO, extracted"
-
+# Extraction drops the router's patch wires, so the database is written
+# first. Run 11 wrote it after, and sign-off read 15,847 M2 minimum-area
+# misses.
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
+
+eco_extract $::env(ECO_OUT)_check
+eco_report "after the ECO, extracted"

@@ -1,19 +1,15 @@
 # Same-footprint repair on the routed block: cells only change threshold
 # voltage, so no cell moves, no wire changes and the extracted parasitics
-# stay valid. It takes what the reroute of the ECO round leaves over.
+# stay valid. It takes what the reroute of the ECO round leaves over, and
+# lists the swaps for eco_vt_apply.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 source $::env(FLOW_DIR)/final_setup.tcl
 
-# Every net keeps its wires, which is checked at the end: with an
-# incremental global route open, swaps took the wires of the swapped cells'
-# nets away (9 open nets on run 10).
 set block [ord::get_db_block]
-set wired {}
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        lappend wired $net
-    }
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 set ::clock_tree_built 1
@@ -100,15 +96,13 @@ for {set round 0} {$round < 30} {incr round} {
 utl::info FLW 973 "$faster cells on paths short of $margin ps of setup swapped to SLVT"
 vt_report "after the swaps"
 
-set lost {}
-foreach net $wired {
-    if {[$net getWire] eq "NULL"} {
-        lappend lost [$net getName]
+# Extraction dropped the router's patch wires from this session's
+# database, so it is not written. The swaps go to a list that
+# eco_vt_apply.tcl makes on the database as routed.
+set listing [open $::env(RESULTS_DIR)/$::env(ECO_OUT).swaps w]
+foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        puts $listing "[$inst getName] [[$inst getMaster] getName]"
     }
 }
-if {[llength $lost] > 0} {
-    utl::error FLW 972 "[llength $lost] nets lost their wires: [lrange $lost 0 9]"
-}
-
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
+close $listing

@@ -36,7 +36,8 @@ flow-route:
 
 # The routed database takes an ECO round in a variant of its own, eco, whose
 # final stage and GDS are the released layout: eco.tcl repairs and reroutes
-# the block, and eco_vt.tcl swaps threshold voltages on its routed result.
+# the block, and eco_vt.tcl lists threshold-voltage swaps on its extracted
+# result, which eco_vt_apply.tcl makes on the database as routed.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/nutmeg_fre/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/nutmeg_fre/eco
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -65,10 +66,16 @@ $(ECO_RESULTS)/5_9_eco.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_SCRIPTS)
 		ECO_IN=eco_start ECO_OUT=5_9_eco
 	test -s $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_9_eco.odb $(NUTMEG_FLOW)/eco_vt.tcl
+$(ECO_RESULTS)/vt.swaps: $(ECO_RESULTS)/5_9_eco.odb $(NUTMEG_FLOW)/eco_vt.tcl
 	rm -f $@
 	$(ECO_ORFS) run RUN_SCRIPT=$(NUTMEG_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt \
-		ECO_IN=5_9_eco ECO_OUT=6_1_fill
+		ECO_IN=5_9_eco ECO_OUT=vt
+	test -f $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/vt.swaps $(NUTMEG_FLOW)/eco_vt_apply.tcl
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(NUTMEG_FLOW)/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply \
+		ECO_IN=5_9_eco ECO_SWAPS=$< ECO_OUT=6_1_fill
 	test -s $@
 
 # def_wire_ends.py drops wire-end stubs that the GDS stream would draw

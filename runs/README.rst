@@ -120,10 +120,32 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - 58,199
      - 7,699.6
      - run9_route.rst
+   * - 10
+     - 6
+     - ECO round on run 9, whole block rerouted; sign-off of timing groups only
+     - +0.8 at sign-off
+     - 0
+     - 185 buffers; +9.0 at FF at sign-off
+     - 0
+     - 0 in routing; sign-off DRC not run
+     - not read
+     - not read
+     - run10_eco.rst
+   * - 11
+     - 6
+     - ECO round on run 9, GDS and whole sign-off (SIGNOFF FAIL, 26 passed)
+     - +16.2 estimated after repair, +5.3 at sign-off
+     - 0
+     - 195 buffers; +9.0 at FF at sign-off
+     - 0
+     - 0 in routing; 23,092 in the written database and 16,767 at sign-off DRC (patch wires dropped)
+     - 58,418
+     - 7,722.4
+     - run11_eco.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement
-differs with the thread count. WNS in runs 5 and 6 is the flow's own figure, which also times
+differs with the thread count. The ECO rounds of runs 10 and 11 ran at 14. WNS in runs 5 and 6 is the flow's own figure, which also times
 ``scan_en`` at 941 ps (see run6_route.rst).
 
 Cell counts exclude tap cells and macros. The hold figures are before any

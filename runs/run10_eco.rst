@@ -68,14 +68,43 @@ Threshold-voltage stage
 -----------------------
 
 A last stage, flow/eco_vt.tcl, only swaps threshold-voltage flavours on
-the routed block, so no cell moves and no wire changes. Its first version
-stopped in ``GlobalRouter::addDirtyNet`` (signal 11) at the first swap,
-with no global route loaded; it now opens an incremental global route
-before the swaps. On run 10 it read:
+the routed block, so no cell moves and no wire changes. ``repair_timing
+-sequence vt_swap`` was tried for it first. Its swaps go through the global
+router's callback: with no global route loaded it stopped in
+``GlobalRouter::addDirtyNet`` (signal 11), on placement parasitics as
+well, and with an incremental global route opened for it, the wires of
+the swapped cells' nets were taken away. The whole sign-off of that
+version (build/sig10_vt) found them:
+
+.. code-block:: text
+
+   fail opens: 9 of 58588 nets open: net10022 (slice[2].u_slice.product[8]$_DFFE_PP_/SI on V1 at 49.599 46.557 um does not reach hold10023/Y), ...
+
+The stage now makes its own swaps (the drivers of slew misses, then the
+driving cells of every path short of 3 ps of setup) and stops if any net
+lost its wires. On run 10:
 
 .. code-block:: text
 
    [INFO FLW-0970] before the swaps: setup 0.8 ps, hold 9.0 ps, worst slew slack -2.5 ps, 1 slew misses
    [INFO FLW-0971] 1 drivers of slew misses swapped to SLVT
-   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   [INFO FLW-0973] 4 cells on paths short of 3.0 ps of setup swapped to SLVT
    [INFO FLW-0970] after the swaps: setup 6.8 ps, hold 9.0 ps, worst slew slack 17.9 ps, 0 slew misses
+
+GDS stream
+----------
+
+``signoff run --only lvs`` on the round's layout (build/sig10_lvs) failed:
+
+.. code-block:: text
+
+   fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS: on M2 at 152.754 37.917 um, ...
+
+Each place is a wire that the router ended with a stub of 3 nm past a
+plain point, in the same direction and with an end extension of 0 (for
+instance ``VIA23 ( 152760 * ) ( 152757 * 0 )``). OpenDB extends the wire by
+half its width at the plain point, but the DEF reader that streams the GDS
+joins the two pieces and keeps the end extension of 0, so 6 nm of metal
+were missing. flow/def_wire_ends.py drops such stubs from the DEF before
+the stream (7 on run 10, none on run 9), and the same check then passed
+(build/sig10_lvs2, 7 of 7 items).
