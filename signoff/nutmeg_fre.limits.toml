@@ -98,3 +98,8 @@ max = 32.0
 figure = "sweep_lane_cycles"
 value = "bench_sweep_cycles * bench_lanes"
 max = 3072.0
+
+# outline at 52% starting utilization and 1.5:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 25000.0
