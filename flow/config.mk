@@ -86,7 +86,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # timing repair
-export SETUP_SLACK_MARGIN = 0
+# On run 9's repaired database, the 200 endpoints that were worst once
+# extracted read 2.8 ps worse on the extraction than on global-route
+# estimates (median 4.1 ps), and the flow's last repair read -3.6 ps
+# where sign-off read -10.1 ps. The 10 ps setup margin covers that gap, so
+# that the ECO round only corrects the tails.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 

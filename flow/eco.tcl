@@ -13,10 +13,13 @@ set ::clock_tree_built 1
 read_sdc $::env(NUTMEG_SDC)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-proc eco_extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
+# The input's parasitics come from a session of its own (eco_extract.tcl),
+# so that this one keeps the router's patch wires.
+proc eco_extract {db name} {
+    set ::env(ECO_EXTRACT) $db
+    set ::env(ECO_SPEF) $name
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $::env(FLOW_DIR)/eco_extract.tcl \
+        >@ stdout 2>@ stderr
     read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
     read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
 }
@@ -46,7 +49,7 @@ proc eco_report {label} {
         $label $early $early_name $late $late_name]
 }
 
-eco_extract $::env(ECO_IN)
+eco_extract $::env(ECO_IN) $::env(ECO_IN)
 eco_report "before the ECO"
 
 # every cell's master and place, and every net's pins, to find what the
@@ -157,11 +160,15 @@ if {[info exists ::env(ECO_TRIAL)]} {
     exit
 }
 
-# The detailed route starts again from the guides: every signal net loses
-# its wires and keeps its global route (the base run's, where the round left
-# it alone). Rerouting only the changed nets and keeping the rest read
-# 724,758 violations at 30% of the first pass on run 9, once the router
-# checked the kept wires. The nets that changed are listed for the log.
+# Only the nets that the round changed lose their wires, and the detailed
+# route takes them from the guides, around the kept wires. The round's
+# extraction runs in a session of its own, so the kept wires still have the
+# router's patches. Run 9's partial reroutes had extracted in this session
+# first and read 724,758 violations at 30% of the first pass. If the
+# incremental route errors out (DRT-1231 on a pin without access) or ends
+# with violations, every signal wire is destroyed and the whole block is
+# routed again from the guides, as in run 11. ECO_ROUTE=all goes there at
+# once.
 set edited {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -184,21 +191,42 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
+proc eco_destroy_wires {block names} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {$names ne "all" && ![dict exists $names [$net getName]]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
     }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
+    return $count
 }
-utl::info FLW 981 "[dict size $edited] nets changed; wires of all $rerouted routed signal nets destroyed for rerouting"
+set route_all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
+set rerouted [eco_destroy_wires $block [expr {$route_all ? "all" : $edited}]]
+utl::info FLW 981 "[dict size $edited] nets changed; wires of $rerouted routed signal nets destroyed for rerouting"
 
 global_route -end_incremental
-set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$drt_args
+set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
+set drt_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+file delete -force $drc_report
+set failed [catch {detailed_route {*}$drt_args} message]
+if {!$route_all && ($failed || ![file exists $drc_report] || [file size $drc_report] > 0)} {
+    utl::warn FLW 987 "incremental route [expr {$failed ? "stopped: $message" : "left violations in $drc_report"}]; routing the whole block again"
+    file rename -force $drc_report $::env(REPORTS_DIR)/eco_drc_incremental.rpt
+    set rerouted [eco_destroy_wires $block all]
+    utl::info FLW 981 "wires of all $rerouted routed signal nets destroyed for rerouting"
+    detailed_route {*}$drt_args
+} elseif {$failed} {
+    error $message
+} else {
+    utl::info FLW 988 "incremental route of [dict size $edited] changed nets ended with no violation"
+}
 # antennas as in the flow's own detailed route
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -217,5 +245,5 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
 
-eco_extract $::env(ECO_OUT)_check
+eco_extract $::env(ECO_OUT) $::env(ECO_OUT)_check
 eco_report "after the ECO, extracted"

@@ -44,7 +44,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(NUTMEG_FLOW)/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-ECO_SCRIPTS = $(NUTMEG_FLOW)/eco.tcl $(NUTMEG_FLOW)/eco_clock.tcl $(NUTMEG_FLOW)/eco_repair.tcl $(NUTMEG_FLOW)/spef_drop_nets.py \
+ECO_SCRIPTS = $(NUTMEG_FLOW)/eco.tcl $(NUTMEG_FLOW)/eco_extract.tcl $(NUTMEG_FLOW)/eco_clock.tcl $(NUTMEG_FLOW)/eco_repair.tcl $(NUTMEG_FLOW)/spef_drop_nets.py \
 	$(NUTMEG_FLOW)/clock_ports.tcl $(NUTMEG_FLOW)/clock_leaves.tcl $(NUTMEG_ROOT)/constraints/nutmeg_fre.sdc
 
 .PHONY: flow-eco

@@ -16,14 +16,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # layer's width table, and an odd multiple of its 32 nm minimum) take their
 # place. pdngen's default via arrays set cuts 34 nm apart above M5, and the
 # deck wants 45, so the M6 to M7 and M8 to M9 vias get explicit cut pitches.
+#
+# Pitches come from the drop at full load. Run 11's grid (M5 at 5.4 um, M7
+# to M9 at 21.6 um) dropped 1.85% on VDD, over the block's 1% share of the
+# rail's budget: about 6 mV everywhere from the upper straps, and 12.9 mV
+# where clock buffers sit at a row's end beside a macro, 5 um of 18 nm
+# rail away from the nearest M5 stripe that meets the rail. M7 to M9 at
+# 10.8 um took the same placement to 1.20% (VDD) and 0.98% (VSS), and M5
+# at 2.7 um halves the rail run at row ends. M5 carried 11% of its
+# signal capacity in run 9 and M7 1.2%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 21.6 -offset 12.8
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 7.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

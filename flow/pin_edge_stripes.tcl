@@ -2,7 +2,7 @@
 # router no way up from the M4 pins there. On u_weight_hi the VDD stripe
 # stood 20 nm outside the pin edge, and detailed routing stopped on twelve of
 # its nets (DRT-0255). Such a stripe is removed with its vias over the whole
-# height of the core, with the vias and landing pads of its stacks; the stripes 5.4 um to either side still feed those
+# height of the core, with the vias and landing pads of its stacks; the neighbouring stripes still feed those
 # rows and the macro.
 set block [ord::get_db_block]
 set reach [expr {round(0.1 * [[ord::get_db_tech] getDbUnitsPerMicron])}]

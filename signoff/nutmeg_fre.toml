@@ -8,6 +8,11 @@ patience = 4
 base = "build/flow/results/asap7/nutmeg_fre/base"
 results = "build/flow/results/asap7/nutmeg_fre/eco"
 
+# power and drop at full load: the workload run's sustained window
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [files]
 synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
