@@ -73,20 +73,28 @@ check-four-state-bad:
 	@cat $(CHECK_WORK)/four_state_bad.log
 	@echo "four_state failed on the RTL with a reset removed, as it must"
 
-# power ratios from the bench's windows on the final netlist
+# power ratios from the bench's windows on the final netlist, and operand isolation in the quarter window
 POWER_WORK = $(CHECK_WORK)/power
 POWER_REPORT = POWER_LIBS="$(CHECK_CELL_LIBS) $(CHECK_MACRO_LIBS)" \
 	POWER_SDC=$(CHECKS_ROOT)/constraints/func.sdc POWER_SPEF=$(CHECK_SPEF) POWER_SCOPE=power_dump/bench/dut \
 	FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/power_report.tcl
+OPERAND_TOGGLES = $(PYTHON) $(CHECKS_ROOT)/scripts/operand_toggles.py
 
+# The toggle count runs even when a ratio fails, since it tells why the quarter ratio is high.
 .PHONY: check-power check-power-sim check-power-bad
 check-power: check-power-sim
-	POWER_ACTIVITY=$(POWER_WORK)/activity.txt POWER_OUT=$(POWER_WORK) $(POWER_REPORT)
+	rm -f $(POWER_WORK)/instances.txt
+	status=0; \
+	POWER_ACTIVITY=$(POWER_WORK)/activity.txt POWER_OUT=$(POWER_WORK) $(POWER_REPORT) || status=1; \
+	$(OPERAND_TOGGLES) $(POWER_WORK)/activity.txt $(POWER_WORK)/instances.txt || status=1; \
+	exit $$status
 
 check-power-sim: $(CHECK_CELLS)
 	$(PYTHON) $(CHECKS_ROOT)/scripts/power_sim.py $(CHECK_DB) $(CHECK_CELLS) $(POWER_WORK)
 
-# bad idle windows, made from the activity of the last check-power
+# bad idle windows and bad quarter windows, made from the activity of the last check-power
+POWER_BAD = $(CHECK_WORK)/power_bad
+
 check-power-bad:
 	@cp $(CHECKS_ROOT)/tests/cases/power_idle_swapped.txt $(POWER_WORK)/idle_swapped.txt
 	@sed -f $(CHECKS_ROOT)/tests/cases/power_real_value.sed $(POWER_WORK)/idle.vcd > $(POWER_WORK)/idle_real.vcd
@@ -94,19 +102,41 @@ check-power-bad:
 	@set -e; for name in real frozen; do \
 		sed "s/^idle .*/idle idle_$$name.vcd/" $(POWER_WORK)/activity.txt > $(POWER_WORK)/idle_$$name.txt; \
 	done
-	@mkdir -p $(CHECK_WORK)/power_bad
-	@set -e; for case in swapped:"FAIL idle [0-9.]*%" real:"FAIL .*idle_real.vcd declares 1 real variables" \
+	@mkdir -p $(POWER_BAD)
+	@set -e; for case in swapped:"FAIL idle [0-9.]*% of full load" real:"FAIL .*idle_real.vcd declares 1 real variables" \
 		frozen:"FAIL no value changes in .*idle_frozen.vcd"; do \
 		name=$${case%%:*}; reason=$${case#*:}; \
-		if POWER_ACTIVITY=$(POWER_WORK)/idle_$$name.txt POWER_OUT=$(CHECK_WORK)/power_bad/$$name $(POWER_REPORT) \
-			> $(CHECK_WORK)/power_bad/$$name.log 2>&1; then \
+		if POWER_ACTIVITY=$(POWER_WORK)/idle_$$name.txt POWER_OUT=$(POWER_BAD)/$$name $(POWER_REPORT) \
+			> $(POWER_BAD)/$$name.log 2>&1; then \
 			echo "power_ratios passed a bad idle window ($$name)"; exit 1; \
 		fi; \
-		grep -q "power_ratios: $$reason" $(CHECK_WORK)/power_bad/$$name.log || \
-			{ echo "power_ratios did not report '$$reason' ($$name)"; cat $(CHECK_WORK)/power_bad/$$name.log; exit 1; }; \
-		grep "power_ratios:" $(CHECK_WORK)/power_bad/$$name.log; \
+		grep -q "power_ratios: $$reason" $(POWER_BAD)/$$name.log || \
+			{ echo "power_ratios did not report '$$reason' ($$name)"; cat $(POWER_BAD)/$$name.log; exit 1; }; \
+		grep "power_ratios:" $(POWER_BAD)/$$name.log; \
 	done
 	@echo "power_ratios failed on every bad idle window, as it must"
+	@$(PYTHON) $(CHECKS_ROOT)/tests/cases/operand_idle_toggle.py $(POWER_WORK)/instances.txt \
+		$(POWER_WORK)/quarter.vcd $(POWER_BAD)/quarter_toggled.vcd
+	@echo "quarter quarter_toggled.vcd" > $(POWER_BAD)/operand_toggled.txt
+	@echo "quarter $(POWER_WORK)/quarter.vcd" > $(POWER_BAD)/operand_renamed.txt
+	@echo "quarter quarter_missing.vcd" > $(POWER_BAD)/operand_missing.txt
+	@cp $(POWER_WORK)/instances.txt $(POWER_BAD)/operand_toggled.names
+	@sed -f $(CHECKS_ROOT)/tests/cases/operand_renamed.sed $(POWER_WORK)/instances.txt > $(POWER_BAD)/operand_renamed.names
+	@cp $(POWER_WORK)/instances.txt $(POWER_BAD)/operand_missing.names
+	@set -e; for case in toggled:"MISS projection lane 3: 2 operand changes while idle" \
+		renamed:"FAIL no flops of slice.0..u_slice.weight_operand in the netlist" \
+		missing:"FAIL missing file .*quarter_missing.vcd"; do \
+		name=$${case%%:*}; reason=$${case#*:}; \
+		if $(OPERAND_TOGGLES) $(POWER_BAD)/operand_$$name.txt $(POWER_BAD)/operand_$$name.names \
+			> $(POWER_BAD)/operand_$$name.log 2>&1; then \
+			echo "operand_toggles passed a bad quarter window ($$name)"; exit 1; \
+		fi; \
+		grep -q "operand_toggles: $$reason" $(POWER_BAD)/operand_$$name.log || \
+			{ echo "operand_toggles did not report '$$reason' ($$name)"; cat $(POWER_BAD)/operand_$$name.log; exit 1; }; \
+		grep "operand_toggles: MISS\|operand_toggles: FAIL" $(POWER_BAD)/operand_$$name.log; \
+	done
+	@rm -f $(POWER_BAD)/quarter_toggled.vcd
+	@echo "operand_toggles failed on every bad quarter window, as it must"
 
 # gated-flop share
 GATED_SHARE = CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/gated_share.tcl

@@ -103,10 +103,14 @@ if {$::env(POWER_SPEF) ne ""} {
 
 # Instances take the names under which the simulation netlist was written,
 # since the flow's escaped names do not survive a VCD scope. The SPEF is
-# read before, as it names nets and instances as the database does.
+# read before, as it names nets and instances as the database does. The old
+# names are kept in instances.txt for the operand toggle count.
+set names [open [file join $::env(POWER_OUT) instances.txt] w]
 foreach inst [[ord::get_db_block] getInsts] {
+    puts $names "cell_[$inst getId] [$inst getName]"
     $inst rename "cell_[$inst getId]"
 }
+close $names
 
 set pins [expr {[llength [get_pins -hierarchical *]] + [llength [get_ports *]]}]
 set results [dict create]
@@ -154,17 +158,17 @@ set full [dict get $results workload]
 if {$full <= 0} {
     fail "no standard-cell power at full load"
 }
-set misses {}
-set figures {}
+puts [format "power_ratios: full load %.3f mW of standard-cell power (workload window)" $full]
+set misses 0
 foreach {window limit} {idle 15.0 quarter 60.0} {
     set ratio [expr {100.0 * [dict get $results $window] / $full}]
-    lappend figures [format "%s %.1f%% (limit %g%%)" $window $ratio $limit]
+    set verdict PASS
     if {$ratio > $limit} {
-        lappend misses $window
+        set verdict FAIL
+        incr misses
     }
+    puts [format "power_ratios: %s %s %.1f%% of full load, limit %g%%" $verdict $window $ratio $limit]
 }
-set figure "[join $figures {, }] of [format %.3f $full] mW at full load"
-if {[llength $misses]} {
-    fail $figure
+if {$misses} {
+    exit 1
 }
-puts "power_ratios: PASS $figure"

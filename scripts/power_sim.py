@@ -25,7 +25,7 @@ SCOPE = ["power_dump", "bench", "dut"]
 BENCH = ["model/nutmeg_fre_model.sv", "tb/nutmeg_fre_tb.sv"]
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
              "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "--x-initial", "unique", "--x-assign", "unique",
-             "--build-jobs", "2", "--output-split-cfuncs", "1000", "--output-split-ctrace", "1000",
+             "--build-jobs", "2", "--verilate-jobs", "2", "--output-split-cfuncs", "1000", "--output-split-ctrace", "1000",
              "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"]
 
 
