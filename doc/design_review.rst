@@ -4,7 +4,8 @@ Nutmeg-FRE design review
 Each row is a fault of the Nutmeg-FRE plan, shown on a concrete case worked
 through it, with the fix now in the Nutmeg-FRE specification and interface.
 Rows O cover ordinary operation, rows L limits, errors and mode changes, and
-rows B the budgets. Rows C are cases found after the plan was fixed. Runs
+rows B the budgets. Rows C are cases found after the plan was fixed, and
+rows R faults of the implementation found after run 11. Runs
 named by a plusarg (``+test=workload``) are runs of the top-level testbench,
 and directed runs are described by what they do. The table names the
 intended coverage. Results are kept with the run records.
@@ -195,3 +196,47 @@ intended coverage. Results are kept with the run records.
        (``CONTROL`` bit 3).
      - A directed two-day run, checking the first scores of the second day
        against the reference model.
+   * - R1
+     - Sign-off's power and IR checks took the whole workload run as their
+       window, with reset, table loading and the drain included. Run 11
+       read 13.7 mW (``power_mw``) there, while the project's power script
+       reads 36.5 mW of standard-cell power in the sustained window, so the
+       1.03% drop on ``VDD`` understated the drop at full load.
+     - serious
+     - The power window of the sign-off configuration is the workload run's
+       sustained window, from the testbench's ``workload_start_ns`` figure
+       to its ``workload_end_ns`` figure.
+     - The power and ir checks of the next whole sign-off run, with its
+       figures in the table of Runs. Run 11 read again with that window
+       gives 1.85% on ``VDD`` (Drop at full load, run 11).
+   * - R2
+     - The ECO round destroys every signal wire and reroutes the whole
+       block, which takes about 1.5 hours (1 hour 32 minutes in run 11).
+       The partial reroutes tried before had extracted parasitics before
+       routing, so the database they started from had lost its patch wires.
+     - moderate
+     - The round's extraction runs in a session of its own
+       (flow/eco_extract.tcl), and an incremental route of the changed nets
+       is tried once before the whole block is rerouted.
+     - A trial run of the round, recorded under Runs once it is made.
+   * - R3
+     - On run 9 the flow read -3.6 ps of setup after its global-route repair,
+       and sign-off read -10.1 ps on the same routed block.
+     - moderate
+     - The flow's last repair is correlated with sign-off's extraction
+       endpoint by endpoint, and the correlation is recorded. The worst
+       endpoints read 2.8 ps worse extracted on average, so the flow's
+       repairs keep a 10 ps setup margin and the ECO round corrects the
+       tails.
+     - Global-route estimates against extraction, run 9.
+   * - R4
+     - The interface did not say what start does while the engine is
+       stopping, that the quiet count restarts at start and counts the
+       start's slot, or that a token in flight at stop still commits.
+     - minor
+     - The Nutmeg-FRE interface, Slots and Engine states, gives the three
+       rules with their outcomes, as the RTL implements them.
+     - ``+test=sweep``, whose stop and start rounds at the end give stops
+       with a token in flight and starts on a small credit with the refill
+       armed. Start while stopping cannot be reached through the ring at
+       the specified clocks, so no run covers it.

@@ -7,6 +7,10 @@ its east edge. The chip places twelve identical instances, one per sector
 group, each covering 256 symbols. Instances are told apart by their position
 on the register ring, so no instance needs a strap.
 
+The block is not signed off. Figures below name the run that produced them.
+Run 11 is the latest routed block, and where a figure will come from the
+released run, which has not been built yet, run 11's figure is given.
+
 Hand-off views
 --------------
 
@@ -33,6 +37,10 @@ installed tools. The views are build products and are not committed.
    * - pin orders
      - one file for the west edge and one for the east edge
 
+The timing models come from the ``abstract`` constraint mode, which is
+``func`` without drivers on the inputs, so the integrator's own drivers are
+counted once.
+
 Pins
 ----
 
@@ -40,40 +48,51 @@ Pins
    :header-rows: 1
 
    * - edge
-     - ports
+     - ports, north to south
      - pins
-     - order
+     - first and last pin (y, um)
+     - pin pitch (um)
    * - west
      - ``clk``, ``rst_n``, ``tick_valid``, ``tick_symbol``, ``tick_price``,
        ``tick_seq``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data``, ``scan_en``, ``scan_in``
      - 103
-     - the decoder's bit order
+     - 123.084 to 10.476
+     - 1.104
    * - east
      - ``trig_valid``, ``trig_symbol``, ``trig_zscore``, ``trig_seq``,
        ``trig_source``, ``ring_out_valid``, ``ring_out_data``, ``scan_out``
      - 83
-     - the risk gate's bit order
+     - 123.084 to 8.940
+     - 1.392
    * - north, south
      - none
      - 0
      -
+     -
 
-The two pin-order files fix the order along each edge, and the decoder and
-the risk gate are placed against them. Pin layers and positions are those of
-the LEF abstract. Tick and trigger ports are registered at the pins with no
-logic between pin and flop. Port behaviour is given in the Nutmeg-FRE
-interface, Ports.
+The pin-order files (flow/pins_west.txt and flow/pins_east.txt) list one
+port bit a line from the north end of the edge, with each bus from bit 0
+upward. This is the decoder's bit order on the west edge and the risk gate's
+on the east edge, and those blocks are placed against it. Every pin is an M4
+shape of 0.240 x 0.024 um on an M4 track, spread over the middle 90% of the
+129.6 um edge. The positions above are those of run 11's layout, and the LEF
+abstract gives them for each build. Tick and trigger ports are registered at
+the pins with no logic between pin and flop. Port behaviour is given in the
+Nutmeg-FRE interface, Ports.
 
-Supplies
---------
+Supplies and static drop
+------------------------
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, which run across
-the block. The chip's grid connects to them. Signals stay on M1 to M7, so M8
-and M9 over the block carry power only.
+The block's grid has rails on M1 and M2, stripes on M5 and M6, M7 straps
+that carry the vias between M6 and M8, and straps on M8 and M9. Widths and
+pitches are given in the Nutmeg-FRE specification, Floorplan. The supply
+pins are the M9 straps of ``VDD`` and ``VSS``, which run north to south
+across the whole block, and the chip's grid lands on them. Signals stay on
+M1 to M7, so M8 and M9 over the block carry power only.
 
 Static drop is limited to 3% of the supply per rail, counted from the chip's
-supply to the cells. The drops of the two levels add, and the budget is split
+supply to the cells. The drops of the two levels add, so the budget is split
 as follows.
 
 .. list-table::
@@ -84,13 +103,19 @@ as follows.
      - figure
    * - block, from the M9 straps to the cells
      - at most 1%
-     - to be measured
+     - 1.85% on ``VDD`` and 1.71% on ``VSS`` (run 11, full load)
    * - chip grid, to the block's M9 straps
      - the remaining 2%
      - the chip's own analysis
 
-The block's figure is an estimate because its analysis counts macro power
-twice (the Nutmeg-FRE specification, Sizes and margins).
+Run 11's figure is sign-off's drop analysis in the sustained window of the
+workload run (record Drop at full load, run 11). Its grid had M5 stripes at
+5.4 um and M7 to M9 straps at 21.6 um, and misses the block's share. The
+grid now built has M5 at 2.7 um and M7 to M9 at 10.8 um. Run 11's placement
+on that grid, analysed the same way without a reroute, read 0.58% on
+``VDD`` and 0.46% on ``VSS``. That figure is not from a routed build. All
+drop figures are estimates because the analysis counts macro power twice
+(see Limits of the views).
 
 Clocks and port budgets
 -----------------------
@@ -99,6 +124,29 @@ Clocks and port budgets
 asynchronous to each other. Both resets are synchronous, so each clock must
 run while its reset is held. Clock uncertainty is 28 ps for setup and 8 ps
 for hold. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - mean arrival at the port registers (ps)
+     - worst port register from the mean (ps)
+   * - ``clk``, SS
+     - 324
+     - 42.3
+   * - ``clk``, FF
+     - 199
+     - 21.1
+   * - ``ring_clk``, SS
+     - 311
+     - 27.1
+   * - ``ring_clk``, FF
+     - 181
+     - 27.9
+
+These are run 11's sign-off figures, from the ``clk`` and ``ring_clk`` pins
+to the clock pins of the registers at the ports (140 on ``clk``, 36 on
+``ring_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -133,11 +181,19 @@ for hold. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
      - 10 fF
 
 In ``shift`` mode every port other than the ring's has 50% of the 10 ns
-period. Hold is checked with no delay outside the block. Budgets count from
-the mean clock arrival at the block's registers, and the block holds its port
-registers within 30 ps of that arrival. They hold only if the chip's clock
-reaches the decoder's and the risk gate's registers at that same time, one
-block insertion delay (to be measured) after the block's ``clk`` pin.
+period. Hold is checked with no delay outside the block. Chains 0 to 6 of
+``scan_in`` and ``scan_out`` are timed on ``clk`` and chain 7 on
+``ring_clk``.
+
+Each budget counts from the mean clock arrival at the block's port
+registers, not from the ``clk`` pin. It holds only if the chip's tree
+delivers ``clk`` to the decoder's launching registers and to the risk gate's
+capturing registers at that same time, which is one insertion delay (324 ps
+at SS, 199 ps at FF in run 11) after it reaches the block's ``clk`` pin. The
+block's port registers stand within 42.3 ps of that mean at SS, so the
+chip's own skew between these blocks adds to that. In run 11 the trigger
+outputs met their 376 ps with 296 ps of setup slack to spare at SS, and the
+worst output hold slack was 41 ps at FF.
 
 Register ring
 -------------
@@ -160,54 +216,136 @@ out an access after the round trip.
 
 The ring ports are budgeted 5 ns on each side of the 10 ns period. The
 wiring between neighbouring engines and the ``ring_clk`` skew between them
-must fit in the slack that the two blocks leave (to be measured).
+must fit in the slack that the two blocks leave, which has not been
+measured between two instances.
 
-Reset and start of day
-----------------------
+Resets
+------
 
-``rst_n`` and ``ring_rst_n`` are active low, and each must be held for at
-least its least length in the Nutmeg-FRE interface, Resets. They may be
-asserted and released in either order, and either may be applied alone. The
-effect of each is given there.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - active
+     - least length
+     - clock that must run
+   * - ``rst_n``
+     - low
+     - 4 ``clk`` cycles
+     - ``clk``
+   * - ``ring_rst_n``
+     - low
+     - 4 ``ring_clk`` cycles
+     - ``ring_clk``
+
+The two resets may be asserted and released in either order, and either
+may be applied alone. The effect of each is given in the Nutmeg-FRE
+interface, Resets. A ring access that reaches the core within 31 ``clk``
+cycles of the first edge at which ``rst_n`` is sampled high is refused and
+not executed, so the host retries an access that comes back refused after a
+core reset. A ring reset alone leaves the engine running.
+
+Start of day
+------------
 
 After power-up, or after a core reset, the engine is stopped with its
-accumulators clear. The host loads the tables and thresholds over the ring,
-runs the start-of-day procedure (the Nutmeg-FRE interface, Start of day) and
-then sets the start bit of ``CONTROL``. A core reset discards the ticks in
-flight without writing their state back, so the price state no longer agrees
-with the cleared accumulators. The host must therefore repeat the
-start-of-day procedure before the next start. A ring reset alone leaves the
-engine running.
+accumulators clear. The host loads the weights, loadings and scales over
+the ring, then runs the start-of-day procedure (the Nutmeg-FRE interface,
+Start of day). It writes each symbol's reference price as its last price
+with the cumulative return and tick count cleared, writes the reciprocals,
+clears the accumulators with ``CONTROL`` bit 3, sets the thresholds and
+``SWEEP_CREDIT``, and then sets the start bit of ``CONTROL``. ``STATUS``
+reads 1 once the engine runs. Tables, thresholds and ``SWEEP_CREDIT`` can be
+written only while the engine is stopped, and counters and status can be
+read at any time.
+
+A core reset discards the ticks in flight without writing their state back,
+so the price state no longer agrees with the cleared accumulators. The host
+must therefore repeat the start-of-day procedure before the next start.
 
 The decoder need not hold ticks back while the engine is stopped or in
 reset. Ticks that arrive then are ignored or dropped as the Nutmeg-FRE
 interface, Slots, states.
 
-Estimates and open figures
---------------------------
+Limits of the views
+-------------------
+
+Every SRAM Liberty view of the kit is typical only. The same view serves
+the SS and FF corners with a 10% derate, so all timing through the macros,
+in the flow, at sign-off and in the block's own timing models, is an
+estimate. In simulation the SRAMs are the project's behavioural models with
+the LEF's pins.
+
+The macros' own views carry placeholder power. In run 11's sustained
+workload window it came to 20.3 mW of the 56.95 mW that sign-off read, and
+the analysis adds the specification's full-load figures (2 mW for each
+256x128 macro and 1 mW for each other, 9 mW in all) on top. Macro power is
+therefore counted twice, and every drop figure is conservative and an
+estimate. Standard-cell power at full load was 36.5 mW in run 11, from the
+project's power script on the final netlist.
+
+Open misses
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - state
+   * - routing check
+     - 23,092 markers in the written database, 15,847 of them M2 minimum
+       area (run 11)
+     - the router's patch wires were dropped by extraction before the
+       database was written. The ECO round now writes before it extracts,
+       not yet rerun
+   * - sign-off DRC
+     - 16,767 in the deck's sampled windows, 15,370 of them V1.M2.EN.2
+       (run 11)
+     - same cause and state
+   * - static drop inside the block
+     - 1.85% on ``VDD``, 1.71% on ``VSS``, against a share of 1% (run 11)
+     - denser M5, M7, M8 and M9 straps, estimated at 0.58% on run 11's
+       placement, not yet built and routed
+   * - port registers from the mean clock arrival
+     - 42.3 ps at SS (run 11)
+     - within sign-off's 47 ps, over the 30 ps that the Nutmeg-FRE
+       specification, Clock gates and tree, holds them to
+
+Results
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - status
-   * - timing through the macros
-     - estimate, typical-only SRAM Liberty views with a 10% derate
-   * - macro power and static drop
-     - estimate, macro power counted twice
-   * - SRAM behaviour in simulation
-     - the project's behavioural models with the LEF's pins
-   * - core outline
-     - to be measured, fixed from the synthesized netlist's area
-   * - placed cells and cell area
-     - to be measured
-   * - setup and hold slack at SS and FF
-     - to be measured
-   * - clock insertion delay and port-register skew
-     - to be measured
-   * - static drop per rail inside the block
-     - to be measured
-   * - full-load power and the idle and quarter-load ratios
-     - to be measured
+     - value
+     - run
+   * - die
+     - 192.866 x 129.6 um (24,995 um2), core 188.784 x 125.28 um
+     - run 11
+   * - placed cells, cell area
+     - 58,418, 7,722.4 um2
+     - run 11
+   * - setup, ``func``, SS
+     - +5.3 ps
+     - run 11, sign-off
+   * - hold, FF
+     - +9.0 ps
+     - run 11, sign-off
+   * - clock-pin slew at the typical corner
+     - 50.2 ps
+     - run 11, sign-off
+   * - standard-cell power at full load
+     - 36.5 mW
+     - run 11, project's power script
+   * - idle and quarter-load power over full load
+     - 6.2% and 52.1%
+     - run 11, project's power script
+   * - flops behind clock gates, SLVT cells
+     - 95.76%, 12.8%
+     - run 11, project's scripts
    * - scan chain lengths
-     - to be measured
+     - 737, 738, 738, 737, 738, 738, 738 flops on ``clk``, 288 on
+       ``ring_clk``
+     - run 11, scan shift simulation

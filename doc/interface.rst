@@ -191,13 +191,24 @@ effect from the following slot:
 * a committed token takes 1,
 * the full-pass command sets 256,
 * a quiet refill sets 256. The quiet count is the number of running slots
-  since the last accepted tick or since start. When it reaches ``8 * G`` and
-  an accepted tick has come since the last refill, the credit is set to
-  256. With no ticks the sweep therefore finishes one full pass after the
-  last tick and then stops.
+  with no accepted tick since the last accepted tick or since start. When it
+  reaches ``8 * G`` and an accepted tick has come since the last refill, the
+  credit is set to 256. With no ticks the sweep therefore finishes one full
+  pass after the last tick and then stops.
 
-The credit, the quiet count and ``SWEEP_MEMBER`` hold their values while the
-engine is not running.
+The quiet count restarts whenever start takes effect, from stopped or from
+stopping, and the start's slot is its first quiet slot unless a tick is
+accepted there. With the
+refill armed and no ticks, a start in slot ``s`` refills at slot
+``s + 8 * G - 1``, and the credit is 256 from slot ``s + 8 * G``. After an
+accepted tick in slot ``t`` the count begins with slot ``t + 1``, so the
+refill comes at slot ``t + 8 * G``. A stop does not disarm the refill, and
+the count held while the engine is not running is discarded at the next
+start.
+
+While the engine is not running, the credit, the quiet count and
+``SWEEP_MEMBER`` hold their values, apart from the commit of a token that was
+in flight at the stop (see Engine states).
 
 Scoring and triggers
 --------------------
@@ -244,6 +255,23 @@ start. Start takes effect at one slot, from which ticks are accepted and
 tokens issued. The slot at which a command takes effect follows the ring
 handshake and is a few ``clk`` cycles after the frame's last word. It is not
 otherwise fixed.
+
+A token issued in one of the ``G - 1`` slots before the stop's slot is still
+in flight when the stop takes effect. No tick can be accepted after the
+stop to cancel it, so it commits at slot ``s + G - 1`` (``s`` being its issue
+slot) while the engine is stopping. It takes one credit, advances
+``SWEEP_MEMBER`` and scores its member, which may give a trigger.
+
+Start while the engine is stopping returns it to running at the start's
+slot, without passing through stopped. Ticks and tokens in flight finish as
+they would have done, ticks are accepted and tokens issued from that slot,
+and the quiet count restarts as for any start. Stopping lasts at most
+``LATENCY + 1`` ``clk`` cycles from the stop's slot (about 23 ns), while two
+accesses to one engine take effect about as far apart as their headers, at
+least 16 ``ring_clk`` cycles. At the specified clocks no later access
+therefore reaches an engine while it is stopping. Start while stopping, a
+write refused because the engine is stopping, and a ``STATUS`` read of 2
+are defined for completeness, and no testbench run can produce them.
 
 Register ring
 -------------
@@ -501,33 +529,61 @@ raises no request until the acknowledge of an earlier one has fallen.
 Where requests meet
 -------------------
 
+The last column names the testbench runs (``+test=`` plusargs) whose checks
+against the reference model cover each case.
+
 .. list-table::
    :header-rows: 1
 
    * - case
      - outcome
+     - runs
    * - two ticks of one symbol ``G``, ``2G`` or ``3G`` slots apart
      - both processed in slot order; the second sees the first's price,
        cumulative return and tick count
+     - ``hazards``, ``random``
    * - two ticks less than ``G`` slots apart
      - the second is dropped and counted
+     - ``hazards``, ``random``
    * - a token whose member was ticked in an earlier slot, write-back in flight
      - the token sees that tick's price state and projection
+     - ``hazards``
    * - a tick accepted within ``G - 1`` slots after a token
      - the token is cancelled and retried; credit and member unchanged
+     - ``hazards``
    * - a tick in the slot where a token would be issued
      - the tick takes the slot
+     - ``hazards``
    * - a snapshot while a later tick's factor groups are being added
      - the snapshot has none of the later tick
-   * - ring write of a table, threshold, credit or accumulator while running or stopping
+     - ``workload``, ``stop``, ``hazards``
+   * - ring write of a table, threshold, credit or accumulator while running
      - refused
+     - ``stop``, ``ring``, ``random``
    * - ring read of a counter, status or staging while running
      - served; a counter may be a few cycles old
-   * - stop with ticks and tokens in flight
+     - ``workload``, ``stop``, ``random``
+   * - stop with ticks in flight
      - they finish and may trigger, then the engine reports stopped
+     - ``stop``
+   * - stop with a token issued in the last ``G - 1`` running slots
+     - the token commits while stopping: one credit taken, ``SWEEP_MEMBER``
+       advanced, its score may trigger
+     - ``sweep``
+   * - start with the quiet refill armed and no ticks
+     - the quiet count restarts and counts the start's slot; refill at
+       ``8 * G - 1`` slots after it
+     - ``sweep``
+   * - start while stopping
+     - running again from the start's slot without reporting stopped;
+       ticks and tokens in flight finish; the quiet count restarts
+     - none, not reachable through the ring (see Engine states)
    * - full pass while stopped
      - credit set to 256, used from start
+     - ``sweep``, ``limits``
    * - a tick arriving while stopped or stopping
      - dropped and counted
+     - ``stop``, ``resets``
    * - a frame for this engine during an open handshake
      - refused
+     - ``ring``

@@ -595,10 +595,60 @@ west to east cross the macro columns on M5 to M7.
 Signal pins are placed on the west and east edges only, in the orders given
 in the Nutmeg-FRE integration notes. Signals route on M1 to M7.
 
-The power grid has rails on M1 and M2, stripes on M5 and M6, and straps on M8
-and M9. The M9 straps are the block's supply pins. The grid is designed for a
-static drop of at most 1% of the supply inside the block, so that the chip's
-grid above the block keeps the rest of the 3% per rail.
+The power grid has rails on M1 and M2 along the rows, and stripes and straps
+from M5 to M9 whose directions alternate. Each ``VDD`` stripe or strap has a
+``VSS`` one beside it, and the pitch is that of one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - ``VDD`` to ``VSS`` spacing (um)
+   * - M1, M2 rails
+     - east-west
+     - 0.018
+     - 0.54
+     - alternate row edges
+   * - M5 stripes
+     - north-south
+     - 0.12
+     - 2.7
+     - 0.072
+   * - M6 stripes
+     - east-west
+     - 0.288
+     - 5.4
+     - 0.096
+   * - M7 straps
+     - north-south
+     - 0.544
+     - 10.8
+     - 0.416
+   * - M8 straps
+     - east-west
+     - 1.6
+     - 10.8
+     - 0.4
+   * - M9 straps
+     - north-south
+     - 1.6
+     - 10.8
+     - 0.4
+
+The rails join the M5 stripes through via stacks across M3 and M4. From M5
+up, each layer is joined only to the layers directly above and below it
+where they cross, so no via stack there crosses a layer. Run 8 joined M5
+to M8 by via stacks through M6 and M7, whose M6 landing pads broke the
+deck's rules, and the M7 straps now carry those connections. The SRAMs bring their supplies on M4, which is
+joined to the M5 stripes that cross each macro. The M9 straps are the
+block's supply pins.
+
+The grid is designed for a static drop of at most 1% of the supply inside
+the block, so that the chip's grid above the block keeps the rest of the 3%
+per rail.
 
 Sizes and margins
 -----------------
