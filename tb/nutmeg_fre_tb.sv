@@ -171,6 +171,7 @@ module nutmeg_fre_tb;
   tick_input_t window_log[$];
   trigger_t window_observed[$];
   longint stopped_reported_cycle = NEVER;
+  int aligned_stopped_commits = 0;
 
   // trigger statistics
   int tick_triggers = 0;
@@ -221,15 +222,21 @@ module nutmeg_fre_tb;
   endfunction
 
   // replay the window with the command at slot; true when it explains every trigger up to last
-  function automatic bit window_try(longint slot, longint replay_until, longint last, output nutmeg_fre_model trial);
+  function automatic bit window_try(longint slot, longint replay_until, longint last, output nutmeg_fre_model trial,
+                                    output int stopped_commits);
     int position;
+    int sweeps;
     trial = window_checkpoint.copy();
+    stopped_commits = 0;
     for (longint step_slot = window_first; step_slot <= replay_until; step_slot++) begin
       tick_input_t input_ports;
       if (step_slot == slot)
         trial.apply_command(window_command, step_slot);
       input_ports = window_log[step_slot - window_first];
+      sweeps = trial.sweep_count;
       trial.step(step_slot, input_ports.valid, input_ports.symbol, input_ports.price, input_ports.seq);
+      if (trial.state != STATE_RUNNING && trial.sweep_count != sweeps)
+        stopped_commits++;
     end
     while (trial.expected.size() > 0 && trial.expected[0].cycle < window_first)
       void'(trial.expected.pop_front());
@@ -247,12 +254,14 @@ module nutmeg_fre_tb;
 
   function automatic bit window_align(longint latest_slot, longint last);
     nutmeg_fre_model trial;
+    int stopped_commits;
     if (window_log.size() != cycle - window_first + 1) begin
       fail("bench: window log out of step");
       return 0;
     end
     for (longint slot = window_first; slot <= latest_slot && slot <= cycle; slot++) begin
-      if (window_try(slot, cycle, last, trial)) begin
+      if (window_try(slot, cycle, last, trial, stopped_commits)) begin
+        aligned_stopped_commits = stopped_commits;
         model = trial;
         report_problems();
         window_close();
@@ -1469,6 +1478,9 @@ module nutmeg_fre_tb;
 
   task automatic test_sweep();
     int value;
+    int in_flight_stops;
+    int pinned_starts;
+    int quiet_starts;
 
     configure_symbols(100, 100, 8, SYMBOLS);
     load_all();
@@ -1517,6 +1529,55 @@ module nutmeg_fre_tb;
     engine_stop();
     read_expect(ADDR_CREDIT, 0);
     read_expect(ADDR_SWEEP_CREDIT, 0);
+
+    // Stops against ticks three cadences apart with two credits a tick, so that
+    // the credit stays at 2 or less and a stop can find a token in flight. A
+    // start on a credit of 1 or 2 with the refill armed issues a token in its
+    // own slot, which fixes that slot, and the first token after the refill
+    // then shows where the quiet count ended. A quiet count above 0 at the stop
+    // also shows whether the start restarted it.
+    write_register(ADDR_SWEEP_CREDIT, 2);
+    in_flight_stops = 0;
+    pinned_starts = 0;
+    quiet_starts = 0;
+    for (int attempt = 0; attempt < 40 && (in_flight_stops < 2 || pinned_starts < 2 || quiet_starts < 1);
+         attempt++) begin
+      bit pinned;
+      bit stopping;
+      pinned = model.credit > 0 && model.credit < QUIET_SLOTS / GROUPS && model.armed;
+      if (pinned) begin
+        pinned_starts++;
+        if (model.quiet > 0)
+          quiet_starts++;
+      end
+      engine_start(0);
+      wait_sweep_done();
+      stopping = 1'b0;
+      fork
+        begin
+          @(negedge clk);
+          while (!stopping || model.state != STATE_STOPPED || window_open)
+            tick_then_idle(random_symbol(), 3 * GROUPS);
+        end
+        begin
+          ring_idle(random_between(1, 9));
+          stopping = 1'b1;
+          engine_stop();
+        end
+      join
+      if (aligned_stopped_commits > 0)
+        in_flight_stops++;
+      read_register(ADDR_CREDIT, value);
+      read_register(ADDR_SWEEP_MEMBER, value);
+      read_register(ADDR_SWEEP_COUNT, value);
+    end
+    if (in_flight_stops < 2)
+      fail($sformatf("%0d stops committed a token once stopping, 2 wanted", in_flight_stops));
+    if (pinned_starts < 2 || quiet_starts < 1)
+      fail($sformatf("%0d starts on a small credit with the refill armed, %0d of them after quiet slots; 2 and 1 wanted",
+                     pinned_starts, quiet_starts));
+    $display("sweep: %0d stops committed a token once stopping, %0d starts on a small credit, %0d after quiet slots",
+             in_flight_stops, pinned_starts, quiet_starts);
   endtask
 
   // same-symbol ticks and ticks against sweep tokens
