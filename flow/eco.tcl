@@ -160,15 +160,15 @@ if {[info exists ::env(ECO_TRIAL)]} {
     exit
 }
 
-# Only the nets that the round changed lose their wires, and the detailed
-# route takes them from the guides, around the kept wires. The round's
-# extraction runs in a session of its own, so the kept wires still have the
-# router's patches. Run 9's partial reroutes had extracted in this session
-# first and read 724,758 violations at 30% of the first pass. If the
-# incremental route errors out (DRT-1231 on a pin without access) or ends
-# with violations, every signal wire is destroyed and the whole block is
-# routed again from the guides, as in run 11. ECO_ROUTE=all goes there at
-# once.
+# Every signal net loses its wires and the detailed route starts again from
+# the guides (the base run's, where the round left a net alone).
+# ECO_ROUTE=changed destroys only the changed nets' wires and routes around
+# the kept ones, whose patches survive because the round extracts in a
+# session of its own. On run 9 that route read 1,584 violations after its
+# first pass and took as long as a whole first pass (29 minutes at 8
+# threads), and stopped in its third pass on DRT-1231, a pin without access
+# point on a net that the round had not touched. It therefore falls back to
+# the whole block when the router stops or leaves violations.
 set edited {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -207,7 +207,7 @@ proc eco_destroy_wires {block names} {
     }
     return $count
 }
-set route_all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
+set route_all [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "changed"}]
 set rerouted [eco_destroy_wires $block [expr {$route_all ? "all" : $edited}]]
 utl::info FLW 981 "[dict size $edited] nets changed; wires of $rerouted routed signal nets destroyed for rerouting"
 
