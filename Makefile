@@ -16,7 +16,14 @@ help:
 	@echo "make handoff   GDS, abstract, SS and FF timing views, netlist, SPEF, SDC and pin orders in build/handoff"
 
 # ci suite
-test: function flow-place check-floorplan check-floorplan-bad check-flow-checks early
+# The function checks and the flow through placement share no files, so
+# they run side by side; the floorplan checks and --early need the placement.
+.PHONY: test-flow
+test:
+	$(MAKE) -j 2 function test-flow
+
+test-flow: flow-place
+	$(MAKE) -j 1 check-floorplan check-floorplan-bad check-flow-checks early
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function

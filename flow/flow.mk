@@ -151,21 +151,7 @@ check-flow-checks:
 	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CHECK_DB=$(FLOW_RESULTS)/3_place.odb \
 		$(OPENROAD) -exit -no_init -threads 1 $(NUTMEG_ROOT)/tests/flow_checks.tcl
 
-# hand-off views
-HANDOFF ?= $(NUTMEG_ROOT)/build/handoff
-
-.PHONY: handoff
-handoff: flow-final
-	$(ORFS) vars
-	for corner in slow fast; do \
-		FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) HANDOFF_CORNER=$$corner \
-		HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_OUT=$(HANDOFF) \
-		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/handoff.tcl || exit 1; \
-	done
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/nutmeg_fre.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/nutmeg_fre.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/nutmeg_fre.spef
-	cp $(NUTMEG_ROOT)/constraints/*.sdc $(NUTMEG_FLOW)/pins_west.txt $(NUTMEG_FLOW)/pins_east.txt $(HANDOFF)/
+include $(NUTMEG_FLOW)/handoff.mk
 
 # routing congestion map of a stage's database
 .PHONY: flow-congestion
