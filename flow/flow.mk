@@ -13,7 +13,9 @@ OPENROAD ?= openroad
 # set in config.mk. SDF is left usable so that repair can size scan flops.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's own makefile is not safe to run in parallel, so its stages run one
+# at a time even under make -j.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(NUTMEG_FLOW)/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -40,7 +42,7 @@ flow-route:
 # result, which eco_vt_apply.tcl makes on the database as routed.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/nutmeg_fre/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/nutmeg_fre/eco
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(NUTMEG_FLOW)/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
