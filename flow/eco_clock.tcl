@@ -15,6 +15,10 @@
 # each step only while every register of the leaf stays within bound_ps of
 # the mean. A level counts as the slow-corner delay of its buffer, and an
 # inserted buffer as the leaf buffer's own, both as timed before any change.
+# A leaf is fed only from a net that already reaches within reach_um of it:
+# run 12 hung nine west-edge leaves on the root net, whose one load stood at
+# the die's centre, and the root's long new wires made every other register
+# later (estimated -101.4 ps at a tick capture register, -8.3 ps predicted).
 # Leaves whose port registers' middle lies within near_ps of the mean stay:
 # the changed nets are timed on placement estimates until they are routed,
 # and on run 9 such a step moved u_tick.capture_valid from +19.9 ps
@@ -22,6 +26,7 @@
 namespace eval nutmeg_eco {
     variable bound_ps 30.0
     variable near_ps 25.0
+    variable reach_um 20.0
     variable buffer BUFx8_ASAP7_75t_L
 }
 
@@ -62,6 +67,7 @@ proc nutmeg_eco::chain {name} {
 proc nutmeg_eco::ports {} {
     variable bound_ps
     variable near_ps
+    variable reach_um
     variable buffer
     set block [ord::get_db_block]
     set names [nutmeg_ports::registers]
@@ -143,9 +149,15 @@ proc nutmeg_eco::ports {} {
             set best 0
             set best_step 0.0
             set step 0.0
+            set leaf_box [$leaf_inst getBBox]
             for {set level 1} {$level < [llength $cells]} {incr level} {
                 set cell [lindex $cells $level]
                 if {![dict exists $delay $cell]} {
+                    break
+                }
+                set box [[$block findInst $cell] getBBox]
+                set distance [expr {(abs([$box xMin] - [$leaf_box xMin]) + abs([$box yMin] - [$leaf_box yMin])) / 1000.0}]
+                if {$distance > $reach_um} {
                     break
                 }
                 set step [expr {$step + [dict get $delay $cell]}]
