@@ -217,8 +217,11 @@ intended coverage. Results are kept with the run records.
      - moderate
      - The round's extraction runs in a session of its own
        (flow/eco_extract.tcl), and an incremental route of the changed nets
-       is tried once before the whole block is rerouted.
-     - A trial run of the round, recorded under Runs once it is made.
+       was tried once. With the patches kept it read 1,584 violations after
+       its first pass, but each pass took a whole pass's time and the third
+       stopped on DRT-1231 at an untouched pin, so the whole block is still
+       routed again, and the incremental route stays an option.
+     - Incremental ECO route, trial on run 9.
    * - R3
      - On run 9 the flow read -3.6 ps of setup after its global-route repair,
        and sign-off read -10.1 ps on the same routed block.
