@@ -297,8 +297,8 @@ Open misses
      - 23,092 markers in the written database, 15,847 of them M2 minimum
        area (run 11)
      - the router's patch wires were dropped by extraction before the
-       database was written. The ECO round now writes before it extracts,
-       not yet rerun
+       database was written. The ECO round now writes before it extracts
+       (run 12, see its record)
    * - sign-off DRC
      - 16,767 in the deck's sampled windows, 15,370 of them V1.M2.EN.2
        (run 11)
@@ -306,7 +306,11 @@ Open misses
    * - static drop inside the block
      - 1.85% on ``VDD``, 1.71% on ``VSS``, against a share of 1% (run 11)
      - denser M5, M7, M8 and M9 straps, estimated at 0.58% on run 11's
-       placement, not yet built and routed
+       placement; run 12 is built and routed with them but made no GDS
+   * - setup and hold after the ECO round
+     - -15.6 ps and -2.5 ps on the round's own extraction (run 12)
+     - the round repaired against placement estimates of its changed clock
+       nets, about 40 ps off; run 11 passed both
    * - port registers from the mean clock arrival
      - 42.3 ps at SS (run 11)
      - within sign-off's 47 ps, over the 30 ps that the Nutmeg-FRE

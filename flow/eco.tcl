@@ -224,8 +224,8 @@ if {!$route_all && ($failed || ![file exists $drc_report] || [file size $drc_rep
     detailed_route {*}$drt_args
 } elseif {$failed} {
     error $message
-} else {
-    utl::info FLW 988 "incremental route of [dict size $edited] changed nets ended with no violation"
+} elseif {!$route_all} {
+    utl::info FLW 989 "incremental route of [dict size $edited] changed nets ended with no violation"
 }
 # antennas as in the flow's own detailed route
 set rounds 0

@@ -142,6 +142,17 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - 58,418
      - 7,722.4
      - run11_eco.rst
+   * - 12
+     - 6
+     - clean rebuild (grid at full load, 10 ps flow margin), ECO round, stopped in the threshold-voltage stage
+     - +10.1 estimated after global-route repair; -5.4 extracted before the round; -15.6 after it
+     - 0
+     - 1,287 buffers at the tree, 383 at global route, 431 in the round; -2.5 after the round
+     - 0
+     - 0 in detailed routing (base and round); sign-off routing check passes on the round's database
+     - not read
+     - not read
+     - run12_rebuild.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement
