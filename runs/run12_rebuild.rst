@@ -147,7 +147,11 @@ Not done
 
 - No GDS, no whole sign-off and no own checks of run 12, since the
   threshold-voltage stage stopped.
-- The cause of ORD-2018 in the threshold-voltage stage.
+- The cause of ORD-2018 in the threshold-voltage stage. Reading the round's
+  written constraints and then the project's on the round's database, with
+  no parasitics, timed without error at 1 and 4 threads (setup +119.5 ps on
+  placement-free wire load), so the stop needs the extracted parasitics or
+  the stage's later steps to show.
 - The round repairs against placement estimates of the changed clock nets,
   which were 40 ps off for the trunk net here. Timing those nets from a
   quick global route, or extracting after a first route of the changed
