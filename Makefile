@@ -22,8 +22,14 @@ help:
 test:
 	$(MAKE) -j 2 function test-flow
 
-test-flow: flow-place
-	$(MAKE) -j 1 check-floorplan check-floorplan-bad check-flow-checks early
+# The suite places in a variant of its own, ci, without timing-driven global
+# placement: the timing-driven placer's repair calls took 13 of the suite's
+# 35 minutes. The released flow (base) places timing-driven.
+CI_FLOW = FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0
+
+test-flow:
+	$(MAKE) -j 1 $(CI_FLOW) flow-place
+	$(MAKE) -j 1 $(CI_FLOW) check-floorplan check-floorplan-bad check-flow-checks early
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function

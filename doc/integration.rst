@@ -31,7 +31,9 @@ installed tools. The views are build products and are not committed.
    * - netlist
      - final Verilog netlist with the scan chains stitched
    * - timing models
-     - Liberty at SS (0.63 V, 100 C) and at FF
+     - Liberty at SS (0.63 V, 100 C) and at FF, two libraries each: the
+       late one (nutmeg_fre_slow.lib) for max analysis and the early one
+       (nutmeg_fre_slow_early.lib) for min analysis
    * - SPEF
      - parasitics extracted from the routed block
    * - SDC
@@ -41,7 +43,18 @@ installed tools. The views are build products and are not committed.
 
 The timing models come from the ``abstract`` constraint mode, which is
 ``func`` without drivers on the inputs, so the integrator's own drivers are
-counted once.
+counted once. OpenROAD's write_timing_model leaves out the constraints' OCV
+derates and writes one clock-to-output arc, the late one, so the hand-off
+session measures every port's arcs with the derates and without them and
+shifts the model's tables by what the derates add (flow/model_derate.tcl
+and flow/model_derate.py). The late library carries the late
+clock-to-output and the early library the early one; both carry the same
+setup and hold constraints. Read them as a pair, for example
+``read_liberty -corner slow -max nutmeg_fre_slow.lib`` and
+``read_liberty -corner slow -min nutmeg_fre_slow_early.lib``. The models'
+constraints are scalars and their delay tables are indexed by load alone,
+so they do not follow the slew that the top's drivers give the block's
+pins; the netlist, SPEF and SDC are the exact view (see Open misses).
 
 Pins
 ----
@@ -307,11 +320,13 @@ Open misses
      - within sign-off's 47 ps, over the 30 ps that the Nutmeg-FRE
        specification, Clock gates and tree, holds them to
    * - timing models
-     - port slack overstated against the netlist and SPEF, most on the
-       ring ports' hold
-     - write_timing_model leaves out the OCV derates and times hold from
-       the late clock-to-output; time the ports from the netlist, SPEF and
-       SDC
+     - port slack overstated against the netlist and SPEF by up to 17.9 ps
+       at SS (hold on ``ring_in_data``, setup on clk outputs) and 5.7 ps
+       at FF, with BUFx2 drivers on every input (run 13's views, before the
+       derate correction 110 ps)
+     - the models carry the derates and an early clock-to-output, but not
+       the slew of the drivers at the block's pins; time the ports from the
+       netlist, SPEF and SDC where the margin is small
    * - hold at FF
      - +4.8 ps (run 13)
      - passes; the margin left for the chip's own hold analysis is small

@@ -8,7 +8,7 @@ HANDOFF_WORK ?= $(FLOW_WORK)/handoff
 HANDOFF_SIGNOFF ?= $(NUTMEG_ROOT)/build/signoff/nutmeg_fre/report.json
 
 HANDOFF_VIEWS = nutmeg_fre.gds nutmeg_fre.lef nutmeg_fre.v \
-	nutmeg_fre_slow.lib nutmeg_fre_fast.lib nutmeg_fre_slow.spef nutmeg_fre_fast.spef \
+	nutmeg_fre_slow.lib nutmeg_fre_fast.lib nutmeg_fre_slow_derate.tsv nutmeg_fre_fast_derate.tsv nutmeg_fre_slow.spef nutmeg_fre_fast.spef \
 	nutmeg_fre_func.sdc nutmeg_fre_shift.sdc nutmeg_fre_func_arrival.tsv nutmeg_fre_shift_arrival.tsv \
 	pins_west.txt pins_east.txt
 HANDOFF_SESSION = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) \
@@ -26,7 +26,9 @@ handoff-views:
 	mkdir -p $(HANDOFF)
 	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	HANDOFF_MODE=abstract HANDOFF_CORNERS=slow $(HANDOFF_SESSION)
+	python3 $(NUTMEG_FLOW)/model_derate.py $(HANDOFF)/nutmeg_fre_slow.lib $(HANDOFF)/nutmeg_fre_slow_derate.tsv
 	HANDOFF_MODE=abstract HANDOFF_CORNERS=fast $(HANDOFF_SESSION)
+	python3 $(NUTMEG_FLOW)/model_derate.py $(HANDOFF)/nutmeg_fre_fast.lib $(HANDOFF)/nutmeg_fre_fast_derate.tsv
 	HANDOFF_MODE=func HANDOFF_CORNERS="slow fast" $(HANDOFF_SESSION)
 	HANDOFF_MODE=shift HANDOFF_CORNERS="slow fast" $(HANDOFF_SESSION)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/nutmeg_fre.gds

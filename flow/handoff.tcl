@@ -27,6 +27,15 @@ if {$mode eq "abstract"} {
     }
     set corner [lindex $corners 0]
     set_clock_latency -source 0 [all_clocks]
+
+    # The model is written without the derates, and model_derate.py shifts
+    # its tables by what they add (model_derate.tcl).
+    source $env(NUTMEG_ROOT)/flow/model_derate.tcl
+    set derated [nutmeg_model::measure $corner]
+    unset_timing_derate
+    set nominal [nutmeg_model::measure $corner]
+    nutmeg_model::write ${out}_${corner}_derate.tsv $corner $derated $nominal [nutmeg_model::output_loads]
+
     set model ${out}_$corner.lib
     write_timing_model -library_name nutmeg_fre_$corner $model
 

@@ -172,3 +172,9 @@ differs with the thread count. The ECO rounds of runs 10 and 11 ran at 14. WNS i
 
 Cell counts exclude tap cells and macros. The hold figures are before any
 hold repair, which the flow runs after the clock tree.
+
+Other records: correlation_run9.rst (flow against sign-off),
+eco_incremental_run9.rst (incremental ECO route), power_grid_run11.rst
+(drop at full load), handoff_run11.rst and handoff_run13.rst (hand-off
+views read back), handoff_models.rst (timing models with the derates, on
+run 13's views).

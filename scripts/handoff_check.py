@@ -474,6 +474,10 @@ class Readback:
         # The model's arcs count from its clock pin only with propagated clocks.
         # With ideal ones sta takes the model's clock tree delay off every arc.
         lines.append("set_propagated_clock [all_clocks]")
+        # The block's constraints drive the clock ports too, and the arrival
+        # that the budgets count from holds that driver's delay, so the model's
+        # clock pins are driven alike.
+        lines.extend(self.clock_drivers(clocks))
         for port, direction in ports:
             if port in clocks or port not in related:
                 continue
@@ -501,7 +505,7 @@ class Readback:
         untimed = [port for port, _ in ports if port not in clocks and port not in related]
 
         text = run_step(self.args, "model", "sta", HANDOFF_CORNER=corner)
-        warnings = warnings_between(text, "sdc") + warnings_between(text, "liberty")
+        warnings = warnings_between(text, "sdc") + warnings_between(text, "liberty") + warnings_between(text, "liberty_early")
         if warnings:
             raise Cannot(f"the model top does not read cleanly: {'; '.join(warnings[:3])}")
         model = slack_table(self.args.work / f"model_{corner}.tsv")
@@ -602,6 +606,21 @@ class Readback:
         else:
             report("PASS", f"timing/{corner}/signoff", f"the flat views give the sign-off's worst output slacks within "
                    f"{SIGNOFF_PS:g} ps: " + "; ".join(compared))
+
+    def clock_drivers(self, clocks):
+        path = self.args.views / "nutmeg_fre_func.sdc"
+        commands = []
+        for line in sdc_commands(path):
+            if not line.startswith("set_driving_cell"):
+                continue
+            target = re.search(r"\[get_ports (\{[^}]*\}|[^\s{}\[\]]+)\]$", line)
+            if not target:
+                raise Cannot(f"unparsed driver in {path.name}: {line[:80]}")
+            names = target.group(1).strip("{}").split()
+            driven = [name for name in names if name in clocks]
+            if driven:
+                commands.append(line[:target.start()] + "[get_ports {" + " ".join(driven) + "}]")
+        return commands
 
     def func_clocks(self):
         clocks = {}
@@ -742,7 +761,9 @@ def main():
         plan.append(("gds", readback.check_gds))
     for corner in CORNERS:
         if "liberty" in only:
-            plan.append((f"liberty/{corner}", lambda corner=corner: readback.check_liberty(corner)))
+            # the late model and the early one, for min analysis
+            for view in (corner, f"{corner}_early"):
+                plan.append((f"liberty/{view}", lambda view=view: readback.check_liberty(view)))
     for mode in modes:
         if "sdc" in only:
             plan.append((f"sdc/{mode}", lambda mode=mode: readback.check_sdc(mode)))

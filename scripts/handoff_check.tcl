@@ -156,7 +156,9 @@ switch $step {
     model {
         set corner $env(HANDOFF_CORNER)
         read_corner_libraries $corner
-        marked_read liberty [list read_liberty -corner $corner $views/nutmeg_fre_$corner.lib]
+        # the late model for max analysis, the early one for min
+        marked_read liberty [list read_liberty -corner $corner -max $views/nutmeg_fre_$corner.lib]
+        marked_read liberty_early [list read_liberty -corner $corner -min $views/nutmeg_fre_${corner}_early.lib]
         read_verilog $out/model_top.v
         link_design nutmeg_fre_top
         marked_read sdc [list read_sdc $out/model_top_$corner.sdc]

@@ -110,8 +110,8 @@ def lib_arc_removed(views):
     path.write_text(text[:pin_start] + pin[:arc_start] + pin[arc_end:] + text[pin_end:])
 
 
-def shift_output(views, delta):
-    path = views / "nutmeg_fre_slow.lib"
+def shift_output(views, delta, name="nutmeg_fre_slow.lib"):
+    path = views / name
     text = path.read_text()
     start, end = group_span(text, 'pin("trig_valid")')
 
@@ -132,6 +132,11 @@ def lib_late_output(views):
 
 def lib_early_output(views):
     shift_output(views, -300.0)
+
+
+def libearly_late_output(views):
+    # the min-analysis model's clock to output 200 ps late hides hold misses
+    shift_output(views, 200.0, "nutmeg_fre_slow_early.lib")
 
 
 def sdc_changed_output(views):
@@ -161,6 +166,8 @@ CASES = {
                         [r"FAIL timing/slow/budgets: trig_valid setup -"]),
     "lib_early_output": (lib_early_output, ["--only", "timing", "--flat", "GOOD"],
                          [r"FAIL timing/slow/model: .*worst trig_valid (setup|hold)"]),
+    "libearly_late_output": (libearly_late_output, ["--only", "timing", "--flat", "GOOD"],
+                             [r"FAIL timing/slow/model: .*worst trig_valid hold"]),
     "sdc_changed_output": (sdc_changed_output, ["--only", "sdc,timing", "--modes", "func"],
                            [r"FAIL sdc/func/constraints", r"FAIL sdc/func/timing: trig_valid setup",
                             r"FAIL timing/slow/signoff: trig_valid setup"]),
@@ -188,7 +195,7 @@ def main():
             view.unlink()
         for view in sorted(args.views.resolve().iterdir()):
             (views / view.name).symlink_to(view)
-        broken = {"lef": ["nutmeg_fre.lef"], "gds": [], "lib": ["nutmeg_fre_slow.lib"], "sdc": ["nutmeg_fre_func.sdc"]}
+        broken = {"lef": ["nutmeg_fre.lef"], "gds": [], "lib": ["nutmeg_fre_slow.lib"], "libearly": ["nutmeg_fre_slow_early.lib"], "sdc": ["nutmeg_fre_func.sdc"]}
         for view in broken[name.split("_")[0]]:
             (views / view).unlink()
             (views / view).write_bytes((args.views / view).read_bytes())

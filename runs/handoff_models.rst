@@ -1,0 +1,107 @@
+Timing models with the derates
+==============================
+
+Run 13's hand-off (handoff_run13.rst) failed two read-back items: the
+Liberty models stated port slack up to 80 ps (setup) and 110 ps (hold)
+higher at SS than the netlist with its SPEF and the block's own constraints.
+This record finds the causes on run 13's database and gives the figures of
+the corrected views, made by the commit that adds flow/model_derate.tcl and
+flow/model_derate.py (abstract sessions at 1 thread, handoff_check.py
+``--only liberty,timing`` against run 13's flat figures).
+
+Causes
+------
+
+Path reports of ``ring_in_data[14]`` at SS, flat and from the model
+(OpenROAD and OpenSTA sessions on run 13's 6_final.odb, .spef and views):
+
+* write_timing_model leaves the derates out. A model written with
+  ``unset_timing_derate`` first is identical, line for line, to the one
+  written with the constraints' derates, and its hold constraint on
+  ``ring_in_data[14]`` (41.4 ps) equals the flat figure without derates:
+  236.6 ps clock arrival, -9.5 ps library hold, 185.7 ps of data path.
+* The read-back's model top left the clock ports undriven, while the
+  block's constraints drive every input, the clocks included, with
+  BUFx2_ASAP7_75t_R. The arrival that the port budgets count from holds that
+  driver's delay (74 ps on ``ring_clk`` at SS), so the model top counted it
+  into the port delays but not into the model's clock. This alone made
+  hold on the ring inputs read about 70 ps high.
+* A Liberty arc holds one delay. write_timing_model writes the late
+  clock-to-output, which a timer takes for hold too, and OpenSTA reads only
+  the first of two timing groups of the same kind between the same pins (a
+  second, early group was tried and ignored: ``trig_valid`` read 607.5 ps
+  for min analysis, the late group's figure).
+* An output's table, indexed by the total net capacitance, is read by
+  OpenSTA at the pin's own capacitance plus the external load: 17.06 fF for
+  ``trig_valid`` (7.06 fF pin, 10 fF load), 595.0 ps where the flat netlist
+  reads 569.5 ps.
+
+Corrections
+-----------
+
+* Each abstract session measures every port's worst path for each
+  transition at max and min, with the derates and after
+  ``unset_timing_derate``, and writes the model without them
+  (flow/model_derate.tcl). flow/model_derate.py shifts each setup and hold
+  constraint by the difference, and each clock-to-output table so that,
+  read at the pin's capacitance plus the port's load, it gives the derated
+  arrival.
+* Two libraries per corner: nutmeg_fre_slow.lib with the late
+  clock-to-output for max analysis, nutmeg_fre_slow_early.lib with the early
+  one for min analysis (likewise fast). The read-back reads them with
+  ``read_liberty -max`` and ``-min``, and checks the early ones' ports and
+  arcs as it does the others'.
+* The read-back's model top drives the clock ports as the block's
+  constraints do.
+
+Figures
+-------
+
+Model slack less flat slack on run 13's views, in ps (positive: the model
+overstates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, ports
+     - before, setup
+     - before, hold
+     - after, setup
+     - after, hold
+   * - SS inputs
+     - -58.9 to +80.4 over all ports
+     - -19.6 to +109.6 over all ports
+     - -4.8 to +4.1
+     - +1.1 to +17.9
+   * - SS outputs
+     -
+     -
+     - +5.6 to +16.1
+     - -4.1 to -3.0
+   * - FF inputs
+     - -16.3 to +30.4 over all ports
+     - +4.1 to +43.2 over all ports
+     - +0.5 to +5.7
+     - -0.6 to +2.8
+   * - FF outputs
+     -
+     -
+     - -0.1 to +2.0
+     - -1.0 to +4.3
+
+The read-back still fails ``timing/slow/model`` and ``timing/fast/model``,
+whose limit is 1 ps. What is left comes from the port drivers, which the
+model cannot carry: its constraints are scalars and its delay tables are
+indexed by load alone, all written with ideal slews at the ports, while the
+block's constraints and the read-back drive every input, clocks included,
+with BUFx2_ASAP7_75t_R. The largest residues are the slowest first stages:
+hold on ``ring_in_data`` (hold buffers behind the pin, +17.9 ps at SS) and
+setup on the clk outputs (the clock driver's slew into the first clock
+buffer, +16.1 ps at SS). Every port meets the specification's budgets from
+the models at both corners (worst setup 77.8 ps at SS on ``rst_n``, worst
+hold 14.6 ps at FF on ``scan_in[5]``).
+
+The read-back's broken-view cases were run again on these views
+(lib_late_output, lib_early_output, lib_arc_removed and the new
+libearly_late_output, which moves the early model's ``trig_valid`` 200 ps
+late): each was refused.

@@ -61,11 +61,11 @@ KLayout, as installed.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command, run by CI: the function checks beside the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), each of those stopping checks on a bad input, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
+| `make test` | the test command, run by CI: the function checks beside the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) in a variant of its own, `ci`, whose global placement is not timing-driven, each of those stopping checks on a bad input, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
 | `make function` | the lock, design, bench, mutants and coverage checks alone |
 | `make flow-place`, `make flow-final` | the flow through placement, or to GDS |
 | `make signoff` | rebuilds to GDS, then runs the whole `signoff run` and the project's own checks |
-| `make handoff` | builds the released layout, then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models, netlist, SS and FF SPEF, stand-alone func and shift SDC, pin orders |
+| `make handoff` | builds the released layout, then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models (a late library for max analysis and an early one for min, with the derates), netlist, SS and FF SPEF, stand-alone func and shift SDC, pin orders |
 | `make handoff-views`, `make handoff-check` | the views of an existing run (HANDOFF_RESULTS), and their read-back as an integrator would (LEF size and pin order, the models' ports and arcs in OpenSTA, port timing from the models against the sign-off's figures); `make handoff-check-bad` feeds each read-back check a broken view |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make flow-image`, `make flow-timing`, `make flow-clock` | the layout picture, the worst paths and the clock tree report of a stage |
@@ -135,7 +135,12 @@ Open:
 - Hold at FF passes with 4.8 ps. The ECO round still repairs against
   placement estimates of the clock nets that its clock step changes, and
   the threshold-voltage stage closes what is left.
-- CI takes about 30 minutes, not 20: global placement alone takes 15.
+- CI places the block in a variant of its own, `ci`, whose global
+  placement is not timing-driven: the timing-driven placer's repair calls
+  took 13 of CI's 35 minutes. In a trial at 4 threads beside another run,
+  global placement took 3 min 33 s and the suite's flow part 26 min 40 s.
+  CI therefore does not place the block as the released flow does; only
+  `make signoff` runs that placement.
 - The tree stage reads the constraints three times (flow/cts_repair.tcl).
   There the first read (3_place.sdc, written before the tree) has no
   reference pin, and sign-off's constraint script, which the project's
