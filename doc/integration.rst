@@ -45,16 +45,18 @@ The timing models come from the ``abstract`` constraint mode, which is
 ``func`` without drivers on the inputs, so the integrator's own drivers are
 counted once. OpenROAD's write_timing_model leaves out the constraints' OCV
 derates and writes one clock-to-output arc, the late one, so the hand-off
-session measures every port's arcs with the derates and without them and
-shifts the model's tables by what the derates add (flow/model_derate.tcl
-and flow/model_derate.py). The late library carries the late
-clock-to-output and the early library the early one; both carry the same
-setup and hold constraints. Read them as a pair, for example
-``read_liberty -corner slow -max nutmeg_fre_slow.lib`` and
+sessions measure every port's arcs as the model is written and under the
+block's own constraints (derates and BUFx2 drivers on every input, clocks
+included), and move the model's tables to the latter (flow/model_derate.tcl
+and flow/model_derate.py, runs/handoff_models.rst). The figures therefore
+hold for a top that drives the block's inputs as its constraints do. The
+late library carries the late clock-to-output and the early library the
+early one; both carry the same setup and hold constraints. Read them as a
+pair, for example ``read_liberty -corner slow -max nutmeg_fre_slow.lib`` and
 ``read_liberty -corner slow -min nutmeg_fre_slow_early.lib``. The models'
 constraints are scalars and their delay tables are indexed by load alone,
-so they do not follow the slew that the top's drivers give the block's
-pins; the netlist, SPEF and SDC are the exact view (see Open misses).
+so they do not follow other drivers' slews at the block's pins; the
+netlist, SPEF and SDC are the exact view (see Open misses).
 
 Pins
 ----
@@ -320,13 +322,14 @@ Open misses
      - within sign-off's 47 ps, over the 30 ps that the Nutmeg-FRE
        specification, Clock gates and tree, holds them to
    * - timing models
-     - port slack overstated against the netlist and SPEF by up to 17.9 ps
-       at SS (hold on ``ring_in_data``, setup on clk outputs) and 5.7 ps
-       at FF, with BUFx2 drivers on every input (run 13's views, before the
-       derate correction 110 ps)
-     - the models carry the derates and an early clock-to-output, but not
-       the slew of the drivers at the block's pins; time the ports from the
-       netlist, SPEF and SDC where the margin is small
+     - port slack overstated against the netlist and SPEF by up to 6.5 ps
+       (``ring_in_valid`` setup) and 3.5 ps of hold on ``ring_in_data``,
+       with BUFx2 drivers on every input (run 13's views; 110 ps before the
+       models carried the derates and the block's drivers)
+     - the top drives a lumped pin capacitance where the block's constraints
+       drive the routed net, and the slew of the drivers is in no table;
+       time the ports from the netlist, SPEF and SDC where the margin is
+       small
    * - hold at FF
      - +4.8 ps (run 13)
      - passes; the margin left for the chip's own hold analysis is small

@@ -8,7 +8,8 @@ HANDOFF_WORK ?= $(FLOW_WORK)/handoff
 HANDOFF_SIGNOFF ?= $(NUTMEG_ROOT)/build/signoff/nutmeg_fre/report.json
 
 HANDOFF_VIEWS = nutmeg_fre.gds nutmeg_fre.lef nutmeg_fre.v \
-	nutmeg_fre_slow.lib nutmeg_fre_fast.lib nutmeg_fre_slow_derate.tsv nutmeg_fre_fast_derate.tsv nutmeg_fre_slow.spef nutmeg_fre_fast.spef \
+	nutmeg_fre_slow.lib nutmeg_fre_fast.lib nutmeg_fre_slow_early.lib nutmeg_fre_fast_early.lib \
+	nutmeg_fre_slow_nominal.tsv nutmeg_fre_fast_nominal.tsv nutmeg_fre_slow_target.tsv nutmeg_fre_fast_target.tsv nutmeg_fre_slow.spef nutmeg_fre_fast.spef \
 	nutmeg_fre_func.sdc nutmeg_fre_shift.sdc nutmeg_fre_func_arrival.tsv nutmeg_fre_shift_arrival.tsv \
 	pins_west.txt pins_east.txt
 HANDOFF_SESSION = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) \
@@ -26,11 +27,14 @@ handoff-views:
 	mkdir -p $(HANDOFF)
 	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	HANDOFF_MODE=abstract HANDOFF_CORNERS=slow $(HANDOFF_SESSION)
-	python3 $(NUTMEG_FLOW)/model_derate.py $(HANDOFF)/nutmeg_fre_slow.lib $(HANDOFF)/nutmeg_fre_slow_derate.tsv
 	HANDOFF_MODE=abstract HANDOFF_CORNERS=fast $(HANDOFF_SESSION)
-	python3 $(NUTMEG_FLOW)/model_derate.py $(HANDOFF)/nutmeg_fre_fast.lib $(HANDOFF)/nutmeg_fre_fast_derate.tsv
 	HANDOFF_MODE=func HANDOFF_CORNERS="slow fast" $(HANDOFF_SESSION)
 	HANDOFF_MODE=shift HANDOFF_CORNERS="slow fast" $(HANDOFF_SESSION)
+	for corner in slow fast; do \
+		python3 $(NUTMEG_FLOW)/model_derate.py $(HANDOFF)/nutmeg_fre_$$corner.lib \
+			$(HANDOFF)/nutmeg_fre_$${corner}_nominal.tsv $(HANDOFF)/nutmeg_fre_$${corner}_target.tsv \
+			$(HANDOFF)/nutmeg_fre_$${corner}_early.lib || exit 1; \
+	done
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/nutmeg_fre.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/nutmeg_fre.v
 	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/nutmeg_fre_slow.spef

@@ -28,13 +28,13 @@ if {$mode eq "abstract"} {
     set corner [lindex $corners 0]
     set_clock_latency -source 0 [all_clocks]
 
-    # The model is written without the derates, and model_derate.py shifts
-    # its tables by what they add (model_derate.tcl).
+    # The model's own figures, without the derates as write_timing_model
+    # times it; model_derate.py shifts its tables to the func session's
+    # figures (model_derate.tcl).
     source $env(NUTMEG_ROOT)/flow/model_derate.tcl
-    set derated [nutmeg_model::measure $corner]
     unset_timing_derate
-    set nominal [nutmeg_model::measure $corner]
-    nutmeg_model::write ${out}_${corner}_derate.tsv $corner $derated $nominal [nutmeg_model::output_loads]
+    nutmeg_model::write ${out}_${corner}_nominal.tsv $corner nominal [nutmeg_model::measure $corner] {} \
+        [nutmeg_model::output_loads]
 
     set model ${out}_$corner.lib
     write_timing_model -library_name nutmeg_fre_$corner $model
@@ -185,4 +185,21 @@ if {$mode eq "abstract"} {
         }
     }
     close $stream
+
+    # targets of the timing models: the port arcs under the block's own
+    # constraints, and the clock drivers' delay without the derates
+    # (model_derate.tcl)
+    if {$mode eq "func"} {
+        source $env(NUTMEG_ROOT)/flow/model_derate.tcl
+        set targets {}
+        foreach corner $corners {
+            dict set targets $corner [nutmeg_model::measure $corner]
+        }
+        unset_timing_derate
+        foreach corner $corners {
+            set values [dict get $targets $corner]
+            nutmeg_model::write ${out}_${corner}_target.tsv $corner target $values \
+                [nutmeg_model::clock_drivers $corner] {} [nutmeg_model::input_drives $corner $values]
+        }
+    }
 }

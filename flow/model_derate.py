@@ -1,26 +1,33 @@
 #!/usr/bin/env python3
-"""Shifts a timing model's port arcs by the constraints' derates.
+"""Shifts a timing model's port arcs to the block's own timing.
 
-usage: model_derate.py MODEL.lib SHIFTS.tsv EARLY.lib
+usage: model_derate.py MODEL.lib NOMINAL.tsv TARGET.tsv EARLY.lib
 
-MODEL.lib is written by OpenROAD's write_timing_model without the derates,
-SHIFTS.tsv by flow/model_derate.tcl in the same session (each port arc with
-the derates and without them, and each output's load). Two libraries come
-out of it, since a Liberty arc holds one delay and OpenSTA reads only the
-first of two timing groups of the same kind between the same pins:
+MODEL.lib is written by OpenROAD's write_timing_model, without the
+constraints' derates and with ideal slews at the pins. NOMINAL.tsv holds the
+port arcs as the model is written (abstract session), TARGET.tsv the same
+arcs under the block's own constraints (func session: derates, a BUFx2 on
+every input) and each clock driver's delay without the derates, which the
+top adds in front of the model's clock pin (flow/model_derate.tcl). Two
+libraries come out, since a Liberty arc holds one delay and OpenSTA reads
+only the first of two timing groups of the same kind between the same pins:
   - MODEL.lib, rewritten in place, for max (setup) analysis;
   - EARLY.lib, library name with _early, for min (hold) analysis.
-In both, each setup constraint takes the difference that the derates make
-to its port and transition at max, and each hold constraint the difference
-at min. Each clock-to-output arc is shifted so that its table, read at the
-pin's capacitance plus the port's load as a timer reads it, gives the
-derated arrival: the max one in MODEL.lib, the min one in EARLY.lib.
+In both, a setup constraint moves by the target less the nominal figure,
+plus the clock driver's delay, less the input driver's delay past the port
+(both of which the top puts in front of the model's pins), and a hold
+constraint by the target less the nominal figure, less the clock driver's
+delay, plus the input driver's (see model_derate.tcl for the figures). A
+clock-to-output table moves so that, read at the pin's capacitance plus the
+port's load as a timer reads it, it gives the target arrival less the clock
+driver's delay: the max one in MODEL.lib, the min one in EARLY.lib.
 Transition tables stay as written. An integrator reads the two with
 read_liberty -max and -min.
 
-A port arc of the model without a figure, a figure without an arc, an arc of
-another kind (combinational, clock tree) on a port that has figures, or an
-early clock-to-output above the late one is an error.
+A port arc of the model without figures, figures without an arc, an arc of
+another kind (combinational, clock tree) on a port that has figures, a port
+timed against another clock in the two sessions, or an early
+clock-to-output above the late one is an error.
 """
 
 import re
@@ -33,7 +40,9 @@ def fail(text):
 
 
 def read_figures(path):
-    figures = {}
+    """Port rows keyed by (port, delay, transition), clock drivers by clock and
+    input drives (the driver delay past the port) keyed as port rows."""
+    figures, drivers, drives = {}, {}, {}
     header = None
     with open(path) as stream:
         for line in stream:
@@ -47,14 +56,44 @@ def read_figures(path):
                 fail(f"unparsed line in {path}: {line.strip()}")
             row = dict(zip(header, fields))
             try:
-                figures[(row["port"], row["delay"], row["transition"])] = (
-                    row["direction"], float(row["derated_ps"]), float(row["nominal_ps"]),
-                    None if row["load_ff"] == "-" else float(row["load_ff"]))
+                value = float(row["value_ps"])
+                if row["direction"] == "clock":
+                    drivers[row["clock"]] = value
+                    continue
+                if row["direction"] == "drive":
+                    drives[(row["port"], row["delay"], row["transition"])] = value
+                    continue
+                load = None if row["load_ff"] == "-" else float(row["load_ff"])
+                figures[(row["port"], row["delay"], row["transition"])] = (row["direction"], row["clock"], value, load)
             except (KeyError, ValueError):
                 fail(f"unparsed line in {path}: {line.strip()}")
     if not figures:
         fail(f"no port arcs in {path}")
-    return figures
+    return figures, drivers, drives
+
+
+def combine(nominal, target, drivers, drives):
+    """Per port arc: (direction, shift of a constraint, or target less driver for an output, load)."""
+    if set(nominal) != set(target):
+        extra = sorted({key[0] for key in set(nominal) ^ set(target)})
+        fail(f"the two sessions time other port arcs: {', '.join(extra[:4])}")
+    arcs = {}
+    for key, (direction, clock, value, _) in target.items():
+        nominal_direction, nominal_clock, nominal_value, load = nominal[key]
+        if nominal_clock != clock or nominal_direction != direction:
+            fail(f"{key[0]} is timed against {nominal_clock} as written and {clock} under the constraints")
+        if clock not in drivers:
+            fail(f"no driver delay for the clock {clock}")
+        if direction == "input":
+            if key not in drives:
+                fail(f"no driver delay past the port for {' '.join(key)}")
+            sign = 1.0 if key[1] == "max" else -1.0
+            arcs[key] = (direction, value - nominal_value + sign * (drivers[clock] - drives[key]), None)
+        else:
+            if load is None:
+                fail(f"the output {key[0]} has no load")
+            arcs[key] = (direction, value - drivers[clock], load)
+    return arcs
 
 
 def group_end(text, start):
@@ -118,7 +157,7 @@ def shift_tables(group, kinds, shift_of):
 
 def shifted(text, figures, output_delay):
     """The model with its port arcs shifted; outputs take output_delay's figure."""
-    used, applied = set(), []
+    used = set()
     pieces, position = [], 0
     for pin in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
         if pin.start() < position:
@@ -152,14 +191,12 @@ def shifted(text, figures, output_delay):
                 used.add(key)
 
             def shift_of(table, index, values, keys=keys):
-                direction, derated, nominal, load = figures[keys["rise" if "rise" in table else "fall"]]
+                direction, figure, load = figures[keys["rise" if "rise" in table else "fall"]]
                 if table.endswith("_constraint"):
-                    return derated - nominal
+                    return figure
                 if capacitance is None or load is None:
                     fail(f"{name} has no pin capacitance or no load")
-                model = lookup(index, values, float(capacitance.group(1)) + load)
-                applied.append((name, table, model, derated))
-                return derated - model
+                return figure - lookup(index, values, float(capacitance.group(1)) + load)
 
             group, count = shift_tables(group, kinds, shift_of)
             if count == 0:
@@ -174,13 +211,15 @@ def shifted(text, figures, output_delay):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: model_derate.py MODEL.lib SHIFTS.tsv EARLY.lib")
-    model_path, figures_path, early_path = sys.argv[1:]
-    figures = read_figures(figures_path)
-    for (name, delay, transition), (direction, derated, _, _) in figures.items():
+    if len(sys.argv) != 5:
+        fail("usage: model_derate.py MODEL.lib NOMINAL.tsv TARGET.tsv EARLY.lib")
+    model_path, nominal_path, target_path, early_path = sys.argv[1:]
+    nominal, _, _ = read_figures(nominal_path)
+    target, drivers, drives = read_figures(target_path)
+    figures = combine(nominal, target, drivers, drives)
+    for (name, delay, transition), (direction, figure, _) in figures.items():
         if direction == "output" and delay == "max" and (name, "min", transition) in figures:
-            if figures[(name, "min", transition)][1] > derated:
+            if figures[(name, "min", transition)][1] > figure:
                 fail(f"{name} {transition}: the early clock to output lies above the late one")
     text = open(model_path).read()
     late, used_late = shifted(text, figures, "max")
@@ -201,16 +240,16 @@ def main():
     comment = 'comment                        : "";'
     if comment not in text:
         fail(f"no empty comment in {model_path}")
-    late = late.replace(comment, 'comment                        : "write_timing_model; port arcs shifted by '
-                        'the derates, late clock to output (flow/model_derate.py)";', 1)
-    early = early.replace(comment, 'comment                        : "write_timing_model; port arcs shifted by '
-                          'the derates, early clock to output, for min analysis (flow/model_derate.py)";', 1)
+    late = late.replace(comment, 'comment                        : "write_timing_model; port arcs moved to the '
+                        'block\'s own timing, late clock to output (flow/model_derate.py)";', 1)
+    early = early.replace(comment, 'comment                        : "write_timing_model; port arcs moved to the '
+                          'block\'s own timing, early clock to output, for min analysis (flow/model_derate.py)";', 1)
     early = early.replace(library.group(0), f"library ({library.group(1)}_early)", 1)
     with open(model_path, "w") as stream:
         stream.write(late)
     with open(early_path, "w") as stream:
         stream.write(early)
-    print(f"model_derate: {len(used)} port arcs shifted, late in {model_path}, early in {early_path}")
+    print(f"model_derate: {len(used)} port arcs moved, late in {model_path}, early in {early_path}")
 
 
 if __name__ == "__main__":

@@ -1,11 +1,16 @@
-# Port arcs under the constraints' derates
+# Port arcs of the timing models at the block's own conditions
 # write_timing_model times the block without the constraints' OCV derates
-# (set_timing_derate): with its hand-off model, a port's slack at the top was
-# up to 110 ps higher than the flat netlist's (run 13's hand-off, SS). The
-# hand-off session therefore measures every port's arcs twice, with the
-# derates and without them, writes the model without them, and
-# model_derate.py shifts each of the model's tables: an input's constraint
-# by the difference, an output's clock-to-output to the derated figure.
+# (set_timing_derate) and with ideal slews at its pins: with its hand-off
+# model, a port's slack at the top was up to 110 ps higher than the flat
+# netlist's (run 13's hand-off, SS). The hand-off sessions therefore measure
+# every port's arcs twice:
+#   - in the abstract session, as the model is written (no derates, no
+#     drivers): the nominal figures;
+#   - in the func session, under the block's constraints (derates, BUFx2
+#     drivers on every input, clocks included): the target figures, and the
+#     clock driver's delay without derates, which the top adds in front of
+#     the model's clock pin.
+# model_derate.py then shifts each of the model's tables (runs/handoff_models.rst).
 #
 # For each port, transition (rise, fall at the port) and delay (max, min) the
 # worst path gives one figure, in ps:
@@ -14,8 +19,8 @@
 #   output       arrival at the port                   clock to output, from the clock port's edge
 # An input's figure differs from the model's constraint by a constant of the
 # clock (period and uncertainty), which drops out of the difference between
-# the two sessions. An output's derated figure is what the model's arc
-# should give: model_derate.py reads the model's own table at the port's
+# the sessions. An output's target is what the model's arc should give after
+# the clock driver: model_derate.py reads the model's own table at the port's
 # load, since write_timing_model's arc is the late one for min analysis too
 # and its table counts the pin's own capacitance again at the top.
 
@@ -31,6 +36,7 @@ proc nutmeg_model::clock_sources {} {
     return $sources
 }
 
+# One row per port, transition and delay: name direction delay rf clock value.
 proc nutmeg_model::measure {corner} {
     set sources [clock_sources]
     set values {}
@@ -60,12 +66,14 @@ proc nutmeg_model::measure {corner} {
                     if {[llength [get_ports -quiet $end]] != 0} {
                         utl::error FLW 940 "$name reaches the output $end without a register; a model arc of that kind is not shifted"
                     }
+                    set clock [get_property $path endpoint_clock]
                     set at [get_property [lindex $points 0] arrival]
                     set value [expr {$delay eq "max" ? -$at - $slack : $at - $slack}]
                 } else {
+                    set clock [get_property $path startpoint_clock]
                     set value [get_property [lindex $points end] arrival]
                 }
-                lappend values [list $name $direction $delay $rf $value]
+                lappend values [list $name $direction $delay $rf [get_name $clock] $value]
             }
         }
     }
@@ -73,6 +81,90 @@ proc nutmeg_model::measure {corner} {
         utl::error FLW 941 "no port paths at $corner"
     }
     return $values
+}
+
+# The rising delay from each clock port to the pins it drives, without the
+# derates (the mean over those pins), as the driving cell of the constraints
+# gives it.
+proc nutmeg_model::clock_drivers {corner} {
+    sta::find_timing_cmd 1
+    set delays {}
+    foreach clock [all_clocks] {
+        set sum 0.0
+        set count 0
+        foreach source [get_property $clock sources] {
+            # a clock port's net carries the port's name
+            set net [get_nets -quiet [get_full_name $source]]
+            if {$net eq ""} {
+                utl::error FLW 949 "no net named as the clock source [get_full_name $source]"
+            }
+            foreach pin [get_pins -quiet -of_objects $net] {
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                sta::redirect_string_begin
+                report_arrival -scene $corner -digits 3 $pin
+                set report [sta::redirect_string_end]
+                set name [get_name $clock]
+                if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+                    utl::error FLW 947 "no rising $name arrival at [get_full_name $pin]: $report"
+                }
+                set sum [expr {$sum + ($early + $late) / 2.0}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            utl::error FLW 948 "the clock [get_name $clock] drives no pin"
+        }
+        lappend delays [get_name $clock] [expr {$sum / $count}]
+    }
+    return $delays
+}
+
+# The part of each input's driver delay that lies between the port and the
+# pins it drives, without the derates, for each transition, late (max) and
+# early (min): the model's own pin carries the whole driver delay at the
+# top, while the port's figures here count from the port.
+proc nutmeg_model::input_drives {corner values} {
+    # report_arrival reads arrivals as they stand, without a timing update
+    sta::find_timing_cmd 1
+    set drives {}
+    foreach row $values {
+        lassign $row name direction delay rf clock value
+        if {$direction ne "input"} {
+            continue
+        }
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+            utl::error FLW 950 "no net named as the input $name"
+        }
+        set at_port [arrival_of [get_ports $name] $clock $corner $delay $rf]
+        set sum 0.0
+        set count 0
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set sum [expr {$sum + [arrival_of $pin $clock $corner $delay $rf] - $at_port}]
+            incr count
+        }
+        if {$count == 0} {
+            utl::error FLW 951 "the input $name drives no pin"
+        }
+        lappend drives [list $name drive $delay $rf $clock [expr {$sum / $count}]]
+    }
+    return $drives
+}
+
+# A pin's arrival from the rising edge of a clock, early for min and late for max.
+proc nutmeg_model::arrival_of {pin clock corner delay rf} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 3 $pin
+    set report [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+) f (\[-0-9.\]+):(\[-0-9.\]+)" $report -> rise_early rise_late fall_early fall_late]} {
+        utl::error FLW 952 "no $clock arrival at [get_full_name $pin]: $report"
+    }
+    return [set ${rf}_[expr {$delay eq "max" ? "late" : "early"}]]
 }
 
 # Each output's external load, from the constraints as written out.
@@ -94,36 +186,31 @@ proc nutmeg_model::output_loads {} {
     return $loads
 }
 
-# Writes one row per port, transition and delay: the figure with the
-# derates and without them, and an output's external load, from which
-# model_derate.py finds the model's own figure.
-proc nutmeg_model::write {path corner derated nominal loads} {
-    set base [dict create]
-    foreach row $nominal {
-        lassign $row name direction delay rf value
-        dict set base "$name $delay $rf" $value
-    }
-    if {[llength $derated] != [llength $nominal]} {
-        utl::error FLW 942 "[llength $derated] port arcs with the derates, [llength $nominal] without"
-    }
+# Writes the figures of one session. The target file holds each clock's
+# driver delay as rows of direction "clock", and each input's driver delay
+# past the port (input_drives) as rows of direction "drive".
+proc nutmeg_model::write {path corner kind values {drivers {}} {loads {}} {drives {}}} {
     set stream [open $path w]
-    puts $stream "# Port arcs at $corner with the constraints' derates and without them, in ps,"
-    puts $stream "# and outputs' loads in fF; written by flow/model_derate.tcl, read by flow/model_derate.py."
-    puts $stream "port\tdirection\tdelay\ttransition\tderated_ps\tnominal_ps\tload_ff"
-    foreach row $derated {
-        lassign $row name direction delay rf value
-        if {![dict exists $base "$name $delay $rf"]} {
-            utl::error FLW 943 "$name $delay $rf has a path with the derates only"
-        }
+    puts $stream "# Port arcs at $corner, $kind figures in ps, outputs' loads in fF;"
+    puts $stream "# written by flow/model_derate.tcl, read by flow/model_derate.py."
+    puts $stream "port\tdirection\tdelay\ttransition\tclock\tvalue_ps\tload_ff"
+    foreach row $values {
+        lassign $row name direction delay rf clock value
         set load -
-        if {$direction eq "output"} {
+        if {$direction eq "output" && $loads ne {}} {
             if {![dict exists $loads $name]} {
                 utl::error FLW 946 "the output $name has no load in the constraints"
             }
             set load [dict get $loads $name]
         }
-        puts $stream [join [list $name $direction $delay $rf [format %.3f $value] \
-            [format %.3f [dict get $base "$name $delay $rf"]] $load] "\t"]
+        puts $stream [join [list $name $direction $delay $rf $clock [format %.3f $value] $load] "\t"]
+    }
+    foreach row $drives {
+        lassign $row name direction delay rf clock value
+        puts $stream [join [list $name $direction $delay $rf $clock [format %.3f $value] -] "\t"]
+    }
+    foreach {clock delay} $drivers {
+        puts $stream [join [list $clock clock - rise $clock [format %.3f $delay] -] "\t"]
     }
     close $stream
 }

@@ -5,9 +5,9 @@ Run 13's hand-off (handoff_run13.rst) failed two read-back items: the
 Liberty models stated port slack up to 80 ps (setup) and 110 ps (hold)
 higher at SS than the netlist with its SPEF and the block's own constraints.
 This record finds the causes on run 13's database and gives the figures of
-the corrected views, made by the commit that adds flow/model_derate.tcl and
-flow/model_derate.py (abstract sessions at 1 thread, handoff_check.py
-``--only liberty,timing`` against run 13's flat figures).
+the corrected views, made with flow/model_derate.tcl and
+flow/model_derate.py (hand-off sessions at 1 thread, handoff_check.py
+``--only timing`` against run 13's flat figures).
 
 Causes
 ------
@@ -36,16 +36,29 @@ Path reports of ``ring_in_data[14]`` at SS, flat and from the model
   ``trig_valid`` (7.06 fF pin, 10 fF load), 595.0 ps where the flat netlist
   reads 569.5 ps.
 
+* The drivers. The block's constraints and the read-back drive every
+  input with BUFx2_ASAP7_75t_R, the model is written with ideal slews at its
+  pins, and its constraints are scalars and its delay tables indexed by load
+  alone, so the drivers' slew at the pins is in no table. A first
+  correction that shifted the model only by what the derates add, measured
+  without drivers, left up to 17.9 ps of overstated hold on ``ring_in_data``
+  (hold buffers behind the pins) and 16.1 ps of setup on the clk outputs
+  at SS.
+
 Corrections
 -----------
 
-* Each abstract session measures every port's worst path for each
-  transition at max and min, with the derates and after
-  ``unset_timing_derate``, and writes the model without them
-  (flow/model_derate.tcl). flow/model_derate.py shifts each setup and hold
-  constraint by the difference, and each clock-to-output table so that,
-  read at the pin's capacitance plus the port's load, it gives the derated
-  arrival.
+* The abstract session of each corner measures every port's worst path for
+  each transition at max and min as the model is written (no derates, no
+  drivers), and each output's load; the func session measures the same arcs
+  under the block's own constraints (derates, drivers), then, without the
+  derates, each clock driver's delay to the pins it drives and each input
+  driver's delay past its port (flow/model_derate.tcl).
+* flow/model_derate.py moves each setup and hold constraint by the
+  difference, corrected for the clock and input drivers' delay that the top
+  puts in front of the model's pins, and each clock-to-output table so that,
+  read at the pin's capacitance plus the port's load, it gives the func
+  session's arrival less the clock driver's delay.
 * Two libraries per corner: nutmeg_fre_slow.lib with the late
   clock-to-output for max analysis, nutmeg_fre_slow_early.lib with the early
   one for min analysis (likewise fast). The read-back reads them with
@@ -58,50 +71,45 @@ Figures
 -------
 
 Model slack less flat slack on run 13's views, in ps (positive: the model
-overstates):
+overstates), before, with the derate shift alone, and with the committed
+correction:
 
 .. list-table::
    :header-rows: 1
 
    * - corner, ports
-     - before, setup
-     - before, hold
-     - after, setup
-     - after, hold
+     - before, setup / hold
+     - derates alone, setup / hold
+     - committed, setup / hold
    * - SS inputs
-     - -58.9 to +80.4 over all ports
-     - -19.6 to +109.6 over all ports
-     - -4.8 to +4.1
-     - +1.1 to +17.9
+     - -58.9 to +80.4 / -19.6 to +109.6 over all ports
+     - -4.8 to +4.1 / +1.1 to +17.9
+     - -2.1 to +6.5 / -6.0 to +3.1
    * - SS outputs
      -
-     -
-     - +5.6 to +16.1
-     - -4.1 to -3.0
+     - +5.6 to +16.1 / -4.1 to -3.0
+     - -0.1 to +2.2 / -2.2 to +0.1
    * - FF inputs
-     - -16.3 to +30.4 over all ports
-     - +4.1 to +43.2 over all ports
-     - +0.5 to +5.7
-     - -0.6 to +2.8
+     - -16.3 to +30.4 / +4.1 to +43.2 over all ports
+     - +0.5 to +5.7 / -0.6 to +2.8
+     - -3.0 to +6.0 / -5.7 to +3.5
    * - FF outputs
      -
-     -
-     - -0.1 to +2.0
-     - -1.0 to +4.3
+     - -0.1 to +2.0 / -1.0 to +4.3
+     - +0.3 to +3.1 / -3.1 to -0.3
 
-The read-back still fails ``timing/slow/model`` and ``timing/fast/model``,
-whose limit is 1 ps. What is left comes from the port drivers, which the
-model cannot carry: its constraints are scalars and its delay tables are
-indexed by load alone, all written with ideal slews at the ports, while the
-block's constraints and the read-back drive every input, clocks included,
-with BUFx2_ASAP7_75t_R. The largest residues are the slowest first stages:
-hold on ``ring_in_data`` (hold buffers behind the pin, +17.9 ps at SS) and
-setup on the clk outputs (the clock driver's slew into the first clock
-buffer, +16.1 ps at SS). Every port meets the specification's budgets from
-the models at both corners (worst setup 77.8 ps at SS on ``rst_n``, worst
-hold 14.6 ps at FF on ``scan_in[5]``).
+With the committed correction 37 of 366 port slacks at each corner are
+still overstated by more than the read-back's 1 ps, the worst
+``ring_in_valid`` setup (+6.5 ps at SS, +6.0 at FF) and ``ring_in_data``
+hold (+3.1 and +3.5 ps), so ``timing/slow/model`` and ``timing/fast/model``
+still fail. What is left lies in the drivers: the top drives a lumped pin
+capacitance where the block's constraints drive the routed net, and the
+slew of the 73 ps ``ring_clk`` driver is in no table. Every port meets the
+specification's budgets from the models at both corners (worst setup 77.4 ps
+at SS on ``rst_n``, worst hold 14.3 ps at FF on ``scan_in[5]``), and the
+worst output slacks from the models lie within 3.1 ps of sign-off's.
 
-The read-back's broken-view cases were run again on these views
-(lib_late_output, lib_early_output, lib_arc_removed and the new
-libearly_late_output, which moves the early model's ``trig_valid`` 200 ps
-late): each was refused.
+The read-back's broken-view cases lib_late_output, lib_early_output,
+lib_arc_removed and the new libearly_late_output (the early model's
+``trig_valid`` moved 200 ps late) were each refused on the views with the
+derate shift alone.

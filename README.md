@@ -123,12 +123,12 @@ Open:
   after the list with chain 7's two ring_clk registers stopped it on
   FLW-0971); that stage was run on run 12's placement and finished, but
   was not routed.
-- The Liberty models overstate port slack against the netlist and SPEF
-  (on run 13's views at SS, up to 80 ps of setup and 110 ps of hold on
-  ``ring_*`` ports; runs/handoff_run13.rst),
-  because write_timing_model leaves out the OCV derates and times hold
-  from the late clock-to-output. `make handoff-check` fails these two
-  items. The netlist, SPEF and SDC are the accurate view.
+- The Liberty models still overstate some port slack against the netlist
+  and SPEF: on run 13's views up to 6.5 ps (``ring_in_valid`` setup) and
+  3.5 ps of hold on ``ring_in_data``, where they read 110 ps before they
+  carried the derates and the block's drivers (runs/handoff_models.rst).
+  `make handoff-check` fails its two model items, whose limit is 1 ps. The
+  netlist, SPEF and SDC are the exact view.
 - The specification holds the port registers within 30 ps of the mean
   clock arrival; run 13 reads 30.2 ps at SS and 33.3 ps at FF, inside
   sign-off's 47 ps.
