@@ -7,11 +7,10 @@ its east edge. The chip places twelve identical instances, one per sector
 group, each covering 256 symbols. Instances are told apart by their position
 on the register ring, so no instance needs a strap.
 
-Figures below name the run that produced them. Run 13 is the latest routed
-block and passes the whole sign-off; it is run 12's routed block taken
-through the ECO round again, not yet a rebuild of one commit from a clean
-checkout, and release 1.0 has not been made. Where a figure will come from
-the released run, run 13's figure is given.
+Figures below name the run that produced them. Run 14, one ``make
+signoff`` from a clean checkout of commit 707982e, is the released build
+(release 1.0): it passes the whole sign-off, the release bars and the
+project's own checks.
 
 Hand-off views
 --------------
@@ -93,7 +92,7 @@ port bit a line from the north end of the edge, with each bus from bit 0
 upward. This is the decoder's bit order on the west edge and the risk gate's
 on the east edge, and those blocks are placed against it. Every pin is an M4
 shape of 0.240 x 0.024 um on an M4 track, spread over the middle 90% of the
-129.6 um edge. The positions above are those of run 13's layout, and the LEF
+129.6 um edge. The positions above are those of run 14's layout, and the LEF
 abstract gives them for each build. Tick and trigger ports are registered at
 the pins with no logic between pin and flop. Port behaviour is given in the
 Nutmeg-FRE interface, Ports.
@@ -120,15 +119,16 @@ as follows.
      - figure
    * - block, from the M9 straps to the cells
      - at most 1%
-     - 0.529% on ``VDD`` and 0.568% on ``VSS`` (run 13, full load)
+     - 0.520% on ``VDD`` and 0.564% on ``VSS`` (run 14, full load)
    * - chip grid, to the block's M9 straps
      - the remaining 2%
      - the chip's own analysis
 
-Run 13's figure is sign-off's static drop analysis in the sustained window
+Run 14's figure is sign-off's static drop analysis in the sustained window
 of the workload run, with ideal supplies on the 18 M9 pin shapes of each
-rail. The worst points are a hold buffer at (66.0, 101.3) um on ``VDD``
-(3.7 mV) and a clock delay buffer at (149.0, 61.0) um on ``VSS`` (4.0 mV).
+rail. The worst points are a placement buffer at (66.0, 101.3) um on
+``VDD`` (3.6 mV) and a clock delay buffer at (149.0, 61.0) um on ``VSS``
+(3.9 mV).
 Run 11's grid, with M5 stripes at 5.4 um and M7 to M9 straps at 21.6 um,
 read 1.85% and 1.71% and missed the block's share; the grid now built has
 M5 at 2.7 um and M7 to M9 at 10.8 um. All drop figures are estimates
@@ -149,19 +149,19 @@ for hold. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
      - mean arrival at the port registers (ps)
      - worst port register from the mean (ps)
    * - ``clk``, SS
-     - 348
-     - 30.2
+     - 345
+     - 25.2
    * - ``clk``, FF
-     - 214
-     - 33.3
-   * - ``ring_clk``, SS
-     - 305
+     - 212
      - 15.0
+   * - ``ring_clk``, SS
+     - 304
+     - 15.7
    * - ``ring_clk``, FF
-     - 175
-     - 14.8
+     - 173
+     - 13.2
 
-These are run 13's sign-off figures, from the ``clk`` and ``ring_clk`` pins.
+These are run 14's sign-off figures, from the ``clk`` and ``ring_clk`` pins.
 The mean is the sign-off's mean clock arrival over each clock's registers,
 against which the port budgets count, and the offsets are those of the
 registers on port paths (140 on ``clk``, the scan ports' included, and 36
@@ -207,12 +207,12 @@ period. Hold is checked with no delay outside the block. Chains 0 to 6 of
 Each budget counts from the mean clock arrival at the block's port
 registers, not from the ``clk`` pin. It holds only if the chip's tree
 delivers ``clk`` to the decoder's launching registers and to the risk gate's
-capturing registers at that same time, which is one insertion delay (348 ps
-at SS, 214 ps at FF in run 13) after it reaches the block's ``clk`` pin. The
-block's port registers stand within 30.2 ps of that mean at SS and 33.3 ps
+capturing registers at that same time, which is one insertion delay (345 ps
+at SS, 212 ps at FF in run 14) after it reaches the block's ``clk`` pin. The
+block's port registers stand within 25.2 ps of that mean at SS and 15.0 ps
 at FF, and the chip's own skew between these blocks adds to that. In run
-13 the trigger outputs met their 376 ps with 300 ps of setup slack to spare
-at SS, and the worst output hold slack was 43.3 ps at FF (``ring_out_valid``).
+14 the trigger outputs met their 376 ps with 298 ps of setup slack to spare
+at SS, and the worst output hold slack was 40.4 ps at FF (``scan_out[6]``).
 
 Register ring
 -------------
@@ -295,12 +295,12 @@ in the flow, at sign-off and in the block's own timing models, is an
 estimate. In simulation the SRAMs are the project's behavioural models with
 the LEF's pins.
 
-The macros' own views carry placeholder power. In run 13's sustained
-workload window it came to 20.35 mW of the 57.60 mW that sign-off read, and
+The macros' own views carry placeholder power. In run 14's sustained
+workload window it came to 20.35 mW of the 57.29 mW that sign-off read, and
 the analysis adds the specification's full-load figures (2 mW for each
 256x128 macro and 1 mW for each other, 9 mW in all) on top. Macro power is
 therefore counted twice, and every drop figure is conservative and an
-estimate. Standard-cell power at full load was 37.07 mW in run 13, from the
+estimate. Standard-cell power at full load was 36.80 mW in run 14, from the
 project's power script on the final netlist.
 
 Open misses
@@ -312,26 +312,17 @@ Open misses
    * - item
      - figure
      - state
-   * - released build
-     - run 13 passes the whole sign-off
-     - it is run 12's routed block through a later ECO round; one
-       ``make signoff`` from a clean checkout of one commit, and release
-       1.0 on it, are still to run
-   * - port registers from the mean clock arrival
-     - 30.2 ps at SS, 33.3 ps at FF (run 13)
-     - within sign-off's 47 ps, over the 30 ps that the Nutmeg-FRE
-       specification, Clock gates and tree, holds them to
    * - timing models
-     - port slack overstated against the netlist and SPEF by up to 6.5 ps
-       (``ring_in_valid`` setup) and 3.5 ps of hold on ``ring_in_data``,
-       with BUFx2 drivers on every input (run 13's views; 110 ps before the
-       models carried the derates and the block's drivers)
+     - port slack overstated against the netlist and SPEF by up to 3.2 ps
+       at SS and 3.5 ps at FF on 37 of 366 port slacks, all on ring ports,
+       with BUFx2 drivers on every input (run 14's views; 110 ps on run 13's
+       before the models carried the derates and the block's drivers)
      - the top drives a lumped pin capacitance where the block's constraints
        drive the routed net, and the slew of the drivers is in no table;
        time the ports from the netlist, SPEF and SDC where the margin is
        small
    * - hold at FF
-     - +4.8 ps (run 13)
+     - +4.9 ps (run 14)
      - passes; the margin left for the chip's own hold analysis is small
 
 Results
@@ -345,32 +336,32 @@ Results
      - run
    * - die
      - 192.866 x 129.6 um (24,995 um2), core 188.784 x 125.28 um
-     - run 13
+     - run 14
    * - placed cells, cell area
-     - 58,954, 7,776.5 um2
-     - run 13, sign-off
+     - 57,994, 7,699.1 um2
+     - run 14, sign-off
    * - setup, ``func``, SS
-     - +11.1 ps
-     - run 13, sign-off
+     - +12.8 ps
+     - run 14, sign-off
    * - hold, FF
-     - +4.8 ps
-     - run 13, sign-off
+     - +4.9 ps
+     - run 14, sign-off
    * - clock-pin slew at the typical corner
-     - 49.1 ps
-     - run 13, sign-off
+     - 52.3 ps
+     - run 14, sign-off
    * - power at full load, TT
-     - 57.60 mW, of which 20.35 mW placeholder macro power (estimate)
-     - run 13, sign-off
+     - 57.29 mW, of which 20.35 mW placeholder macro power (estimate)
+     - run 14, sign-off
    * - standard-cell power at full load
-     - 37.07 mW
-     - run 13, project's power script
+     - 36.80 mW
+     - run 14, project's power script
    * - idle and quarter-load power over full load
-     - 6.4% and 52.3%
-     - run 13, project's power script
+     - 6.3% and 52.3%
+     - run 14, project's power script
    * - flops behind clock gates, SLVT cells
      - 95.76%, 13.0%
-     - run 13, project's scripts
+     - run 14, project's scripts
    * - scan chain lengths
      - 737, 738, 738, 737, 738, 738, 738 flops on ``clk``, 288 on
        ``ring_clk``
-     - run 13, scan shift simulation
+     - run 14, scan shift simulation

@@ -747,32 +747,33 @@ why the two never share a column.
 As built
 ~~~~~~~~
 
-Run 13, the latest routed block, read at sign-off:
+Run 14, the released build (one ``make signoff`` from a clean checkout of
+commit 707982e), read at sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - estimate above
-     - run 13
+     - run 14
    * - placed cells
      - 50,000
-     - 58,954 (55,849 cells after synthesis, 5,452 of them flops)
+     - 57,994 (55,849 cells after synthesis, 5,452 of them flops)
    * - cell area
      - 7,500 um2
-     - 7,776.5 um2
+     - 7,699.1 um2
    * - core utilization with the macros
      - 52% at the floorplan
-     - 55.2%
+     - 54.8%
    * - setup at SS, hold at FF
      - 0 ps
-     - +11.1 ps, +4.8 ps
+     - +12.8 ps, +4.9 ps
    * - port registers from the mean clock arrival
      - 30 ps
-     - 30.2 ps at SS, 33.3 ps at FF
+     - 25.2 ps at SS, 15.0 ps at FF
    * - static drop inside the block at full load
      - 1%
-     - 0.529% on ``VDD``, 0.568% on ``VSS`` (estimate)
+     - 0.520% on ``VDD``, 0.564% on ``VSS`` (estimate)
 
 The tree, timing repair, hold buffers and the ECO round account for the
 placed cells above the synthesized netlist's count.

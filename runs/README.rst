@@ -164,6 +164,17 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - 58,954
      - 7,776.5
      - run13_eco.rst
+   * - 14
+     - 6
+     - ``make signoff`` from a clean checkout of commit 707982e: synthesis to GDS, whole sign-off with ``--record`` (SIGNOFF PASS), own checks, ``--release`` (release 1.0)
+     - +10.2 estimated after global-route repair; -11.5 extracted before the round; +12.8 after it and at sign-off
+     - 0
+     - 1,285 buffers at the tree, 296 at global route, 134 in the round; +4.9 at FF after the round and at sign-off
+     - 0
+     - 0 in routing and at sign-off DRC (41,464 stock markers not judged)
+     - 57,994
+     - 7,699.1
+     - run14_rebuild.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement
@@ -177,4 +188,4 @@ Other records: correlation_run9.rst (flow against sign-off),
 eco_incremental_run9.rst (incremental ECO route), power_grid_run11.rst
 (drop at full load), handoff_run11.rst and handoff_run13.rst (hand-off
 views read back), handoff_models.rst (timing models with the derates, on
-run 13's views).
+run 13's views), handoff_run14.rst (the release's views read back).

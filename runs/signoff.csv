@@ -9,19 +9,19 @@ nutmeg_fre,bench_quarter_start_ns,90789.6
 nutmeg_fre,bench_sweep_cycles,512
 nutmeg_fre,bench_workload_end_ns,94036
 nutmeg_fre,bench_workload_start_ns,91024.8
-nutmeg_fre,cell_area_um2,7776.52
+nutmeg_fre,cell_area_um2,7699.11
 nutmeg_fre,core_area_um2,23650.9
 nutmeg_fre,die_area_um2,24995.4
 nutmeg_fre,excepted_endpoints,208
 nutmeg_fre,exceptions,6
-nutmeg_fre,hold_slack_ns,0.004849
+nutmeg_fre,hold_slack_ns,0.00486
 nutmeg_fre,latency_allowance,31
 nutmeg_fre,max_delays_ns,0.941
 nutmeg_fre,period_ns,0.941
-nutmeg_fre,power_mw,57.5955
-nutmeg_fre,setup_slack_ns,0.011073
+nutmeg_fre,power_mw,57.2935
+nutmeg_fre,setup_slack_ns,0.012796
 nutmeg_fre,sweep_lane_cycles,3072
 nutmeg_fre,synth_cells,55849
 nutmeg_fre,tick_rate_per_lane,88.5583
 nutmeg_fre,timed_endpoints,23446
-nutmeg_fre,wire_length_um,421537
+nutmeg_fre,wire_length_um,420261

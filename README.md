@@ -9,49 +9,48 @@ register ring. The block is hardened flat in ASAP7 at 1.0625 GHz (941 ps)
 with OpenROAD-flow-scripts and the project's own Tcl hooks, with six
 multiply lanes and seven SRAM macros.
 
-![run 13, routed](runs/images/run13_final.png)
+![run 14, routed](runs/images/run14_final.png)
 
-Run 13 (runs/run13_eco.rst) passes the whole `signoff run`: SIGNOFF PASS,
-28 checks passed and none failed (console output in
-runs/run13_signoff.txt), with the project's own checks passing on its
-netlist. It is run 12's routed block (runs/run12_rebuild.rst, the first
-`make signoff` from a clean checkout, commit fb35c63) taken through the ECO
-round, the threshold-voltage stage and the GDS again at commit 0e813ff.
-`signoff run --release` on the same results passes too (29 checks,
-the recorded figures among them). That is not yet one `make signoff` from a
-clean checkout of one commit: the tree stage of the landed flow balances
-more port registers than run 12's did, and that rebuild has not been run.
-Release 1.0 waits for it.
+Run 14 (runs/run14_rebuild.rst) is one `make signoff` from a clean checkout
+of commit 707982e: synthesis to GDS, then the whole `signoff run` and the
+project's own checks. The sign-off passes (SIGNOFF PASS, 28 checks passed
+and none failed; console output in runs/run14_signoff.txt), the project's
+own checks pass on its netlist, `signoff run --release` passes on its
+results, and runs/signoff.csv holds its figures (`--record`). Release 1.0 is
+run 14's layout and the commit named in runs/run14_rebuild.rst, whose flow
+is commit 707982e's: the commits after 707982e change only the hand-off
+timing models, the CI suite's placement variant, documents and records,
+none of which `make signoff` builds or checks.
 
 ## Targets and results
 
 Measured on the commit named in each row's run record under runs/. Bench
 figures come from `make function` (`signoff run --only
 lock,design,bench,mutants,coverage`) on commit faf27b6, and the whole
-sign-off of run 13 passed bench, coverage, mutants and gatesim again on its
-netlists.
+sign-off of run 14 passed bench, coverage, mutants and gatesim again on its
+netlists. Run 14 is `make signoff` from a clean checkout of commit 707982e.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock at SS with OCV | 941 ps | +11.1 ps setup at sign-off | run 13, signoff run |
-| hold (SS and FF) | 0 ps with 8 ps uncertainty | +4.8 ps at FF, +26.6 ps at SS | run 13, signoff run |
-| placed cells | about 50,000 | 58,954 after the tree, repair, hold buffers and the ECO round (53,389 in run 6 before the tree) | run 13, signoff run |
+| clock at SS with OCV | 941 ps | +12.8 ps setup at sign-off | run 14, make signoff |
+| hold (SS and FF) | 0 ps with 8 ps uncertainty | +4.9 ps at FF, +26.5 ps at SS | run 14, make signoff |
+| placed cells | about 50,000 | 57,994 after the tree, repair, hold buffers and the ECO round (53,389 in run 6 before the tree) | run 14, make signoff |
 | sustained tick rate | 531 M ticks/s at six lanes | 531.35 | bench, +test=workload |
 | latency | at most 24 cycles at six lanes | 23, every tick-source trigger checked | bench, +test=workload |
 | full sweep | every 512 cycles | 512 | bench, +test=sweep |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | make function; run 13, signoff run |
-| coverage | 90% of lines and branches | 100% and 100% | make function; run 13, signoff run |
-| floorplan | 52% utilization, 1.5:1 | 52.7% at floorplan, 1.504:1; 55.2% at sign-off | run 6, make check-floorplan; run 13 |
-| port registers | within 30 ps of the mean clock arrival (specification); 5% of the period, 47 ps (sign-off) | 30.2 ps at SS, 27.2 at TT, 33.3 at FF, 140 registers on clk | run 13, signoff run |
-| clock-pin slew | at most 60 ps at the typical corner | 49.1 ps | run 13, signoff run |
-| SLVT share | at most 35% of cells | 13.0% of 58,954 cells | run 13, make own-checks |
-| gated flops | at least 92% | 95.76% (5,221 of 5,452) | run 13, make own-checks |
-| idle / quarter-load power | at most 15% / 60% of full load | 6.4% / 52.3% of full-load standard-cell power | run 13, make own-checks |
-| power at full load | (estimate) | 57.60 mW at TT in the sustained window, of which 20.35 mW is the macros' placeholder power | run 13, signoff run |
-| IR drop at full load | 3% per rail, of which the block's grid is designed for 1% | 0.529% on VDD and 0.568% on VSS (estimate: placeholder macro power) | run 13, signoff run |
-| die area | at most 25,000 um2 | 24,995.4 um2 (192.866 x 129.6 um) | run 13, signoff run (goals) |
-| routing on M1 to M7 | no overflow, no DRC | 0 violations in detailed routing, routing check 6 of 6, DRC 0 in the deck's 52 sampled windows | run 13, signoff run |
-| operand isolation | idle multipliers hold their inputs | 0 operand bit changes at idle edges, 313,730 at work edges, 14 multipliers, quarter window | run 13, make own-checks |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | make function; run 14, make signoff |
+| coverage | 90% of lines and branches | 100% and 100% | make function; run 14, make signoff |
+| floorplan | 52% utilization, 1.5:1 | 52.7% at floorplan, 1.504:1; 54.8% at sign-off | run 6, make check-floorplan; run 14 |
+| port registers | within 30 ps of the mean clock arrival (specification); 5% of the period, 47 ps (sign-off) | 25.2 ps at SS, 18.7 at TT, 15.0 at FF, 140 registers on clk | run 14, make signoff |
+| clock-pin slew | at most 60 ps at the typical corner | 52.3 ps | run 14, make signoff |
+| SLVT share | at most 35% of cells | 13.0% of 57,994 cells | run 14, make signoff (own checks) |
+| gated flops | at least 92% | 95.76% (5,221 of 5,452) | run 14, make signoff (own checks) |
+| idle / quarter-load power | at most 15% / 60% of full load | 6.3% / 52.3% of 36.80 mW full-load standard-cell power (estimate: typical-only SRAM views) | run 14, make signoff (own checks) |
+| power at full load | (estimate) | 57.29 mW at TT in the sustained window, of which 20.35 mW is the macros' placeholder power | run 14, make signoff |
+| IR drop at full load | 3% per rail, of which the block's grid is designed for 1% | 0.520% on VDD and 0.564% on VSS (estimate: placeholder macro power) | run 14, make signoff |
+| die area | at most 25,000 um2 | 24,995.4 um2 (192.866 x 129.6 um) | run 14, make signoff (goals) |
+| routing on M1 to M7 | no overflow, no DRC | overflow 0 at global route, 0 violations in detailed routing, routing check 6 of 6, DRC 0 judged | run 14, make signoff |
+| operand isolation | idle multipliers hold their inputs | 0 operand bit changes at idle edges, 313,730 at work edges, 14 multipliers, quarter window | run 14, make signoff (own checks) |
 
 ## Running
 
@@ -78,19 +77,28 @@ KLayout, as installed.
 
 Closed:
 
-- Sign-off of a routed block: run 13 passes every check of the whole
-  `signoff run` (runs/run13_eco.rst).
+- Clean rebuild and sign-off: run 14, one `make signoff` from a clean
+  checkout of commit 707982e, passes every check of the whole `signoff
+  run` and the project's own checks (runs/run14_rebuild.rst), and
+  `signoff run --release` passes on its results. runs/signoff.csv holds its
+  figures.
+- Port registers within the specification's 30 ps: with the scan ports'
+  registers balanced at the tree as well as in the ECO round, run 14 reads
+  25.2 ps at SS, 18.7 ps at TT and 15.0 ps at FF (run 13: 30.2, 27.2 and
+  33.3 ps).
 - Routing and DRC: the ECO round writes its database before it extracts,
-  so the router's patch wires stay. Runs 12 and 13 pass routing (6 of 6)
-  and DRC (0 judged markers), where run 11 read 23,092 routing markers.
+  so the router's patch wires stay. Runs 12, 13 and 14 pass routing (6 of
+  6) and DRC (0 judged markers), where run 11 read 23,092 routing markers.
 - Setup and hold after the ECO round: the threshold-voltage stage now reads
   its parasitics from a session of its own, swaps to SLVT only while hold
   keeps 3 ps, and swaps hold-critical cells to a slower flavour while setup
   keeps 3 ps (run 13: -16.8 and -2.3 ps after the round, +11.1 and +4.8 ps
-  at sign-off).
+  at sign-off; run 14: +12.8 and +4.9 ps after the round and at sign-off,
+  with one slew swap).
 - Port skew at the scan ports: the flow's port registers now include the
   registers on the scan ports' paths, as sign-off counts them (run 12
-  failed at 54.6 ps on two chain ends, run 13 reads 30.2 ps).
+  failed at 54.6 ps on two chain ends, run 13 reads 30.2 ps, run 14
+  25.2 ps).
 - OpenSTA stops in the ECO stages (ORD-2018, signal 11 in
   enqueueRefPinInputDelays): a second read of the constraints that picks
   another reference pin leaves deleted input delays in OpenSTA's index.
@@ -98,7 +106,7 @@ Closed:
   parasitics (flow/eco_load.tcl).
 - Drop at full load: the sign-off's power window is the workload run's
   sustained window, and the grid of M5 stripes at 2.7 um and M7 to M9
-  straps at 10.8 um reads 0.53% and 0.57% (run 13), inside the block's 1%.
+  straps at 10.8 um reads 0.52% and 0.56% (run 14), inside the block's 1%.
 - Flow against sign-off (runs/correlation_run9.rst): the flow's repairs
   keep a 10 ps setup margin; run 12's routed block read -5.4 ps before its
   ECO round, against -10.1 ps for run 9.
@@ -107,34 +115,33 @@ Closed:
   round routes the whole block.
 - Stop and start rules (doc/interface.rst), with stop and start rounds in
   +test=sweep that four broken RTL copies fail.
-- Own checks on run 13's netlist pass (scan shift, four-state, power ratios,
+- Own checks on run 14's netlist pass (scan shift, four-state, power ratios,
   operand toggles, gated share, SLVT share), and each fails on its bad
   inputs.
-- Hand-off views of run 13 are built by `make handoff-views`; their
-  read-back passes the LEF, pin-order, GDS, SDC, budget and flat-timing
-  items and fails the two model-accuracy items below
-  (runs/handoff_run13.rst).
+- Hand-off views of run 14 are built by `make handoff-views` at the release
+  commit; their read-back passes the LEF, pin-order, GDS, SDC, budget and
+  flat-timing items and fails the two model-accuracy items below
+  (runs/handoff_run14.rst).
+- Timing models with the derates and the block's drivers: overstated port
+  slack down from 110 ps to 6.5 ps at SS on run 13's views
+  (runs/handoff_models.rst), 3.5 ps at most on run 14's.
 
 Open:
 
-- One `make signoff` from a clean checkout of the landed commit, and
-  release 1.0 with `signoff run --release` and `make handoff` on it. The
-  landed flow's tree stage keeps the port list to clk (commit 97d47b2,
-  after the list with chain 7's two ring_clk registers stopped it on
-  FLW-0971); that stage was run on run 12's placement and finished, but
-  was not routed.
 - The Liberty models still overstate some port slack against the netlist
-  and SPEF: on run 13's views up to 6.5 ps (``ring_in_valid`` setup) and
-  3.5 ps of hold on ``ring_in_data``, where they read 110 ps before they
-  carried the derates and the block's drivers (runs/handoff_models.rst).
+  and SPEF: on run 14's views 37 of 366 port slacks at each corner by more
+  than 1 ps, at most 3.2 ps at SS and 3.5 ps at FF, all on ring ports
+  (runs/handoff_run14.rst); on run 13's views they read up to 110 ps before
+  they carried the derates and the block's drivers (runs/handoff_models.rst).
   `make handoff-check` fails its two model items, whose limit is 1 ps. The
   netlist, SPEF and SDC are the exact view.
-- The specification holds the port registers within 30 ps of the mean
-  clock arrival; run 13 reads 30.2 ps at SS and 33.3 ps at FF, inside
-  sign-off's 47 ps.
-- Hold at FF passes with 4.8 ps. The ECO round still repairs against
-  placement estimates of the clock nets that its clock step changes, and
-  the threshold-voltage stage closes what is left.
+- Hold at FF passes with 4.9 ps (run 14). The chip's flat timing may read
+  a block's hold 4 to 6 ps worse than the block alone, so the margin left
+  for it is small. The worst slew at SS is 318 ps against the 320 ps limit,
+  on a scan-enable pin.
+- `make handoff` was not run as one command from the clean checkout: its
+  view stage, `make handoff-views`, ran at the release commit on run 14's
+  results, whose flow part was up to date (runs/handoff_run14.rst).
 - CI places the block in a variant of its own, `ci`, whose global
   placement is not timing-driven: the timing-driven placer's repair calls
   took 13 of CI's 35 minutes. In a trial at 4 threads beside another run,
