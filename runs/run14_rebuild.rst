@@ -146,8 +146,7 @@ Release 1.0
 -----------
 
 Release 1.0 is run 14's layout (the eco variant's 6_final.gds, .odb,
-.spef and .v of that build) and the commit that records it, named in the
-README. Its flow is commit 707982e's: the commits after it (hand-off timing
+.spef and .v of that build) and commit 775f891, which records it. Its flow is commit 707982e's: the commits after it (hand-off timing
 models, the CI suite's placement variant, documents and records) change
 nothing that ``make signoff`` builds or checks. The hand-off views of the
 release are recorded in handoff_run14.rst.

@@ -17,8 +17,7 @@ project's own checks. The sign-off passes (SIGNOFF PASS, 28 checks passed
 and none failed; console output in runs/run14_signoff.txt), the project's
 own checks pass on its netlist, `signoff run --release` passes on its
 results, and runs/signoff.csv holds its figures (`--record`). Release 1.0 is
-run 14's layout and the commit named in runs/run14_rebuild.rst, whose flow
-is commit 707982e's: the commits after 707982e change only the hand-off
+run 14's layout and commit 775f891, whose flow is commit 707982e's: the commits after 707982e change only the hand-off
 timing models, the CI suite's placement variant, documents and records,
 none of which `make signoff` builds or checks.
 
