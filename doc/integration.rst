@@ -46,9 +46,11 @@ counted once. OpenROAD's write_timing_model leaves out the constraints' OCV
 derates and writes one clock-to-output arc, the late one, so the hand-off
 sessions measure every port's arcs as the model is written and under the
 block's own constraints (derates and BUFx2 drivers on every input, clocks
-included), and move the model's tables to the latter (flow/model_derate.tcl
-and flow/model_derate.py, runs/handoff_models.rst). The figures therefore
-hold for a top that drives the block's inputs as its constraints do. The
+included), measure those drivers' delay into the model's lumped pins under
+a top, and move the model's tables so that the top reads the flat figures
+(flow/model_derate.tcl, flow/handoff_top.tcl and flow/model_derate.py,
+runs/handoff_models.rst). The figures therefore hold for a top that drives
+the block's inputs as its constraints do. The
 late library carries the late clock-to-output and the early library the
 early one; both carry the same setup and hold constraints. Read them as a
 pair, for example ``read_liberty -corner slow -max nutmeg_fre_slow.lib`` and

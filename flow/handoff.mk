@@ -9,12 +9,16 @@ HANDOFF_SIGNOFF ?= $(NUTMEG_ROOT)/build/signoff/nutmeg_fre/report.json
 
 HANDOFF_VIEWS = nutmeg_fre.gds nutmeg_fre.lef nutmeg_fre.v \
 	nutmeg_fre_slow.lib nutmeg_fre_fast.lib nutmeg_fre_slow_early.lib nutmeg_fre_fast_early.lib \
-	nutmeg_fre_slow_nominal.tsv nutmeg_fre_fast_nominal.tsv nutmeg_fre_slow_target.tsv nutmeg_fre_fast_target.tsv nutmeg_fre_slow.spef nutmeg_fre_fast.spef \
+	nutmeg_fre_slow_nominal.tsv nutmeg_fre_fast_nominal.tsv nutmeg_fre_slow_target.tsv nutmeg_fre_fast_target.tsv \
+	nutmeg_fre_slow_top.tsv nutmeg_fre_fast_top.tsv nutmeg_fre_slow.spef nutmeg_fre_fast.spef \
 	nutmeg_fre_func.sdc nutmeg_fre_shift.sdc nutmeg_fre_func_arrival.tsv nutmeg_fre_shift_arrival.tsv \
 	pins_west.txt pins_east.txt
 HANDOFF_SESSION = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) \
 	HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef HANDOFF_OUT=$(HANDOFF) \
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/handoff.tcl
+STA ?= sta
+HANDOFF_TOP = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) HANDOFF_OUT=$(HANDOFF) \
+	$(STA) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/handoff_top.tcl
 
 .PHONY: handoff handoff-views
 handoff: flow-final
@@ -30,10 +34,12 @@ handoff-views:
 	HANDOFF_MODE=abstract HANDOFF_CORNERS=fast $(HANDOFF_SESSION)
 	HANDOFF_MODE=func HANDOFF_CORNERS="slow fast" $(HANDOFF_SESSION)
 	HANDOFF_MODE=shift HANDOFF_CORNERS="slow fast" $(HANDOFF_SESSION)
+	HANDOFF_CORNER=slow $(HANDOFF_TOP)
+	HANDOFF_CORNER=fast $(HANDOFF_TOP)
 	for corner in slow fast; do \
 		python3 $(NUTMEG_FLOW)/model_derate.py $(HANDOFF)/nutmeg_fre_$$corner.lib \
 			$(HANDOFF)/nutmeg_fre_$${corner}_nominal.tsv $(HANDOFF)/nutmeg_fre_$${corner}_target.tsv \
-			$(HANDOFF)/nutmeg_fre_$${corner}_early.lib || exit 1; \
+			$(HANDOFF)/nutmeg_fre_$${corner}_top.tsv $(HANDOFF)/nutmeg_fre_$${corner}_early.lib || exit 1; \
 	done
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/nutmeg_fre.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/nutmeg_fre.v

@@ -33,7 +33,7 @@ if {$mode eq "abstract"} {
     # figures (model_derate.tcl).
     source $env(NUTMEG_ROOT)/flow/model_derate.tcl
     unset_timing_derate
-    nutmeg_model::write ${out}_${corner}_nominal.tsv $corner nominal [nutmeg_model::measure $corner] {} \
+    nutmeg_model::write ${out}_${corner}_nominal.tsv $corner nominal [nutmeg_model::measure $corner] \
         [nutmeg_model::output_loads]
 
     set model ${out}_$corner.lib
@@ -187,19 +187,12 @@ if {$mode eq "abstract"} {
     close $stream
 
     # targets of the timing models: the port arcs under the block's own
-    # constraints, and the clock drivers' delay without the derates
-    # (model_derate.tcl)
+    # constraints, from the clock edge (model_derate.tcl)
     if {$mode eq "func"} {
         source $env(NUTMEG_ROOT)/flow/model_derate.tcl
-        set targets {}
+        nutmeg_model::zero_input_delays [lindex $corners 0]
         foreach corner $corners {
-            dict set targets $corner [nutmeg_model::measure $corner]
-        }
-        unset_timing_derate
-        foreach corner $corners {
-            set values [dict get $targets $corner]
-            nutmeg_model::write ${out}_${corner}_target.tsv $corner target $values \
-                [nutmeg_model::clock_drivers $corner] {} [nutmeg_model::input_drives $corner $values]
+            nutmeg_model::write ${out}_${corner}_target.tsv $corner target [nutmeg_model::measure $corner edge]
         }
     }
 }

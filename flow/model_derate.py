@@ -1,33 +1,33 @@
 #!/usr/bin/env python3
 """Shifts a timing model's port arcs to the block's own timing.
 
-usage: model_derate.py MODEL.lib NOMINAL.tsv TARGET.tsv EARLY.lib
+usage: model_derate.py MODEL.lib NOMINAL.tsv TARGET.tsv TOP.tsv EARLY.lib
 
 MODEL.lib is written by OpenROAD's write_timing_model, without the
 constraints' derates and with ideal slews at the pins. NOMINAL.tsv holds the
 port arcs as the model is written (abstract session), TARGET.tsv the same
-arcs under the block's own constraints (func session: derates, a BUFx2 on
-every input) and each clock driver's delay without the derates, which the
-top adds in front of the model's clock pin (flow/model_derate.tcl). Two
-libraries come out, since a Liberty arc holds one delay and OpenSTA reads
-only the first of two timing groups of the same kind between the same pins:
+arcs under the block's own constraints from the clock edge (func session:
+derates, a BUFx2 on every input, input delays at zero), and TOP.tsv the
+delay of each of those drivers into the model's pin at the top (top session:
+clock rows for the clock pins, drive rows for the inputs); see
+flow/model_derate.tcl. Two libraries come out, since a Liberty arc holds one
+delay and OpenSTA reads only the first of two timing groups of the same kind
+between the same pins:
   - MODEL.lib, rewritten in place, for max (setup) analysis;
   - EARLY.lib, library name with _early, for min (hold) analysis.
 In both, a setup constraint moves by the target less the nominal figure,
-plus the clock driver's delay, less the input driver's delay past the port
-(both of which the top puts in front of the model's pins), and a hold
-constraint by the target less the nominal figure, less the clock driver's
-delay, plus the input driver's (see model_derate.tcl for the figures). A
-clock-to-output table moves so that, read at the pin's capacitance plus the
-port's load as a timer reads it, it gives the target arrival less the clock
-driver's delay: the max one in MODEL.lib, the min one in EARLY.lib.
-Transition tables stay as written. An integrator reads the two with
-read_liberty -max and -min.
+plus the top's clock driver delay, less the top's input driver delay, and a
+hold constraint by the target less the nominal figure, less the clock driver
+delay, plus the input driver's. A clock-to-output table moves so that, read
+at the pin's capacitance plus the port's load as a timer reads it, it gives
+the target arrival less the top's clock driver delay: the max one in
+MODEL.lib, the min one in EARLY.lib. Transition tables stay as written. An
+integrator reads the two with read_liberty -max and -min.
 
 A port arc of the model without figures, figures without an arc, an arc of
 another kind (combinational, clock tree) on a port that has figures, a port
-timed against another clock in the two sessions, or an early
-clock-to-output above the late one is an error.
+timed against another clock in the two sessions, a missing driver delay, or
+an early clock-to-output above the late one is an error.
 """
 
 import re
@@ -41,7 +41,7 @@ def fail(text):
 
 def read_figures(path):
     """Port rows keyed by (port, delay, transition), clock drivers by clock and
-    input drives (the driver delay past the port) keyed as port rows."""
+    input drivers keyed as port rows."""
     figures, drivers, drives = {}, {}, {}
     header = None
     with open(path) as stream:
@@ -63,13 +63,31 @@ def read_figures(path):
                 if row["direction"] == "drive":
                     drives[(row["port"], row["delay"], row["transition"])] = value
                     continue
+                if row["direction"] not in ("input", "output"):
+                    fail(f"unparsed line in {path}: {line.strip()}")
                 load = None if row["load_ff"] == "-" else float(row["load_ff"])
                 figures[(row["port"], row["delay"], row["transition"])] = (row["direction"], row["clock"], value, load)
             except (KeyError, ValueError):
                 fail(f"unparsed line in {path}: {line.strip()}")
+    return figures, drivers, drives
+
+
+def read_ports(path):
+    figures, drivers, drives = read_figures(path)
     if not figures:
         fail(f"no port arcs in {path}")
-    return figures, drivers, drives
+    if drivers or drives:
+        fail(f"driver rows in {path}, which holds port arcs")
+    return figures
+
+
+def read_drivers(path):
+    figures, drivers, drives = read_figures(path)
+    if figures:
+        fail(f"port arcs in {path}, which holds the top's drivers")
+    if not drivers:
+        fail(f"no clock drivers in {path}")
+    return drivers, drives
 
 
 def combine(nominal, target, drivers, drives):
@@ -83,10 +101,10 @@ def combine(nominal, target, drivers, drives):
         if nominal_clock != clock or nominal_direction != direction:
             fail(f"{key[0]} is timed against {nominal_clock} as written and {clock} under the constraints")
         if clock not in drivers:
-            fail(f"no driver delay for the clock {clock}")
+            fail(f"no top driver delay for the clock {clock}")
         if direction == "input":
             if key not in drives:
-                fail(f"no driver delay past the port for {' '.join(key)}")
+                fail(f"no top driver delay for {' '.join(key)}")
             sign = 1.0 if key[1] == "max" else -1.0
             arcs[key] = (direction, value - nominal_value + sign * (drivers[clock] - drives[key]), None)
         else:
@@ -211,11 +229,12 @@ def shifted(text, figures, output_delay):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: model_derate.py MODEL.lib NOMINAL.tsv TARGET.tsv EARLY.lib")
-    model_path, nominal_path, target_path, early_path = sys.argv[1:]
-    nominal, _, _ = read_figures(nominal_path)
-    target, drivers, drives = read_figures(target_path)
+    if len(sys.argv) != 6:
+        fail("usage: model_derate.py MODEL.lib NOMINAL.tsv TARGET.tsv TOP.tsv EARLY.lib")
+    model_path, nominal_path, target_path, top_path, early_path = sys.argv[1:]
+    nominal = read_ports(nominal_path)
+    target = read_ports(target_path)
+    drivers, drives = read_drivers(top_path)
     figures = combine(nominal, target, drivers, drives)
     for (name, delay, transition), (direction, figure, _) in figures.items():
         if direction == "output" and delay == "max" and (name, "min", transition) in figures:

@@ -7,22 +7,31 @@
 #   - in the abstract session, as the model is written (no derates, no
 #     drivers): the nominal figures;
 #   - in the func session, under the block's constraints (derates, BUFx2
-#     drivers on every input, clocks included): the target figures, and the
-#     clock driver's delay without derates, which the top adds in front of
-#     the model's clock pin.
+#     drivers on every input, clocks included) with the input delays set to
+#     zero: the target figures, which count from the clock edge and hold the
+#     drivers' delay into the block's own wires;
+# and the top session (handoff_top.tcl) times the drivers of the
+# constraints into the written model's pins, as a top-level timer sees them:
+# each clock port's driver delay to the model's clock pin, and each input's to
+# its pin. The model's pin capacitance is lumped, so the top's driver delay
+# is not the flat netlist's (ring_clk, 21.3 fF: 70.2 ps at the top against
+# 72.4 ps flat to the pins it drives, run 14's hand-off at SS), which
+# run 14's read-back showed as up to 3.5 ps of overstated port slack.
 # model_derate.py then shifts each of the model's tables (runs/handoff_models.rst).
 #
 # For each port, transition (rise, fall at the port) and delay (max, min) the
 # worst path gives one figure, in ps:
-#   input, max   S' = -(arrival at the port) - slack   setup constraint less (T - uncertainty)
-#   input, min   H' = (arrival at the port) - slack    hold constraint plus uncertainty
-#   output       arrival at the port                   clock to output, from the clock port's edge
-# An input's figure differs from the model's constraint by a constant of the
-# clock (period and uncertainty), which drops out of the difference between
-# the sessions. An output's target is what the model's arc should give after
-# the clock driver: model_derate.py reads the model's own table at the port's
-# load, since write_timing_model's arc is the late one for min analysis too
-# and its table counts the pin's own capacitance again at the top.
+#   input, max   S = -(input delay) - slack    setup constraint less (T - uncertainty)
+#   input, min   H = (input delay) - slack     hold constraint plus uncertainty
+#   output       arrival at the port            clock to output, from the clock port's edge
+# With no driver (abstract session) the input delay is the arrival at the
+# port. An input's figure differs from the model's constraint by a constant
+# of the clock (period and uncertainty), which drops out of the difference
+# between the sessions. An output's target is what the model's arc should
+# give after the top's clock driver: model_derate.py reads the model's own
+# table at the port's load, since write_timing_model's arc is the late one for
+# min analysis too and its table counts the pin's own capacitance again at the
+# top.
 
 namespace eval nutmeg_model {}
 
@@ -37,7 +46,13 @@ proc nutmeg_model::clock_sources {} {
 }
 
 # One row per port, transition and delay: name direction delay rf clock value.
-proc nutmeg_model::measure {corner} {
+# An input's figure counts from the arrival at the port (from port), which is
+# the input delay in a session without input drivers, or from the clock edge
+# (from edge) in a session whose input delays zero_input_delays set to zero.
+proc nutmeg_model::measure {corner {from port}} {
+    if {$from ni {port edge}} {
+        utl::error FLW 953 "port figures count from the port or the edge, not $from"
+    }
     set sources [clock_sources]
     set values {}
     foreach port [concat [all_inputs] [all_outputs]] {
@@ -67,7 +82,7 @@ proc nutmeg_model::measure {corner} {
                         utl::error FLW 940 "$name reaches the output $end without a register; a model arc of that kind is not shifted"
                     }
                     set clock [get_property $path endpoint_clock]
-                    set at [get_property [lindex $points 0] arrival]
+                    set at [expr {$from eq "port" ? [get_property [lindex $points 0] arrival] : 0.0}]
                     set value [expr {$delay eq "max" ? -$at - $slack : $at - $slack}]
                 } else {
                     set clock [get_property $path startpoint_clock]
@@ -83,77 +98,79 @@ proc nutmeg_model::measure {corner} {
     return $values
 }
 
-# The rising delay from each clock port to the pins it drives, without the
-# derates (the mean over those pins), as the driving cell of the constraints
-# gives it.
-proc nutmeg_model::clock_drivers {corner} {
+# Sets every timed input's delay to zero, min and max, against the clocks
+# that it has now, so that arrivals past it count from the clock edge. An
+# input delay from a falling edge is an error, since the model's arcs start
+# at the rising one. The clocks are those of the arrivals at corner.
+proc nutmeg_model::zero_input_delays {corner} {
     sta::find_timing_cmd 1
-    set delays {}
-    foreach clock [all_clocks] {
-        set sum 0.0
-        set count 0
-        foreach source [get_property $clock sources] {
-            # a clock port's net carries the port's name
-            set net [get_nets -quiet [get_full_name $source]]
-            if {$net eq ""} {
-                utl::error FLW 949 "no net named as the clock source [get_full_name $source]"
-            }
-            foreach pin [get_pins -quiet -of_objects $net] {
-                if {[get_property $pin direction] ne "input"} {
-                    continue
-                }
-                sta::redirect_string_begin
-                report_arrival -scene $corner -digits 3 $pin
-                set report [sta::redirect_string_end]
-                set name [get_name $clock]
-                if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
-                    utl::error FLW 947 "no rising $name arrival at [get_full_name $pin]: $report"
-                }
-                set sum [expr {$sum + ($early + $late) / 2.0}]
-                incr count
-            }
-        }
-        if {$count == 0} {
-            utl::error FLW 948 "the clock [get_name $clock] drives no pin"
-        }
-        lappend delays [get_name $clock] [expr {$sum / $count}]
-    }
-    return $delays
-}
-
-# The part of each input's driver delay that lies between the port and the
-# pins it drives, without the derates, for each transition, late (max) and
-# early (min): the model's own pin carries the whole driver delay at the
-# top, while the port's figures here count from the port.
-proc nutmeg_model::input_drives {corner values} {
-    # report_arrival reads arrivals as they stand, without a timing update
-    sta::find_timing_cmd 1
-    set drives {}
-    foreach row $values {
-        lassign $row name direction delay rf clock value
-        if {$direction ne "input"} {
+    set sources [clock_sources]
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $sources} {
             continue
         }
-        set net [get_nets -quiet $name]
-        if {$net eq ""} {
-            utl::error FLW 950 "no net named as the input $name"
-        }
-        set at_port [arrival_of [get_ports $name] $clock $corner $delay $rf]
-        set sum 0.0
-        set count 0
-        foreach pin [get_pins -quiet -of_objects $net] {
-            if {[get_property $pin direction] ne "input"} {
-                continue
+        sta::redirect_string_begin
+        report_arrival -scene $corner $port
+        set report [sta::redirect_string_end]
+        foreach {match clock edge} [regexp -all -inline {\((\S+) ([\^v])\)} $report] {
+            if {$edge eq "v"} {
+                utl::error FLW 954 "$name has an input delay from the falling edge of $clock"
             }
-            set sum [expr {$sum + [arrival_of $pin $clock $corner $delay $rf] - $at_port}]
-            incr count
         }
-        if {$count == 0} {
-            utl::error FLW 951 "the input $name drives no pin"
+        foreach {match clock} [regexp -all -inline {\((\S+) \^\)} $report] {
+            set_input_delay 0 -clock $clock $port
         }
-        lappend drives [list $name drive $delay $rf $clock [expr {$sum / $count}]]
     }
-    return $drives
+    sta::find_timing_cmd 1
+}
+
+# The top's driver delays, in a session whose top instantiates the model as
+# u_block: each clock's rising delay to the model's clock pin, and each
+# input's to the model's pin for each transition, late (max) and early (min),
+# with the input delays at zero. Rows as measure gives them, of direction
+# clock and drive.
+proc nutmeg_model::top_drivers {corner} {
+    sta::find_timing_cmd 1
+    set sources [clock_sources]
+    set rows {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach source [get_property $clock sources] {
+            set pin [get_pins -quiet u_block/[get_full_name $source]]
+            if {$pin eq ""} {
+                utl::error FLW 947 "the model has no clock pin [get_full_name $source]"
+            }
+            sta::redirect_string_begin
+            report_arrival -scene $corner -digits 3 $pin
+            set report [sta::redirect_string_end]
+            if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+                utl::error FLW 948 "no rising $name arrival at [get_full_name $pin]: $report"
+            }
+            lappend rows [list [get_full_name $source] clock max rise $name $late]
+        }
+    }
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $sources} {
+            continue
+        }
+        set pin [get_pins -quiet u_block/$name]
+        if {$pin eq ""} {
+            utl::error FLW 950 "the model has no pin $name"
+        }
+        sta::redirect_string_begin
+        report_arrival -scene $corner $pin
+        set report [sta::redirect_string_end]
+        foreach {match clock} [regexp -all -inline {\((\S+) \^\)} $report] {
+            foreach rf {rise fall} {
+                foreach delay {max min} {
+                    lappend rows [list $name drive $delay $rf $clock [arrival_of $pin $clock $corner $delay $rf]]
+                }
+            }
+        }
+    }
+    return $rows
 }
 
 # A pin's arrival from the rising edge of a clock, early for min and late for max.
@@ -186,10 +203,9 @@ proc nutmeg_model::output_loads {} {
     return $loads
 }
 
-# Writes the figures of one session. The target file holds each clock's
-# driver delay as rows of direction "clock", and each input's driver delay
-# past the port (input_drives) as rows of direction "drive".
-proc nutmeg_model::write {path corner kind values {drivers {}} {loads {}} {drives {}}} {
+# Writes the figures of one session: the port rows of measure, or the clock
+# and drive rows of top_drivers.
+proc nutmeg_model::write {path corner kind values {loads {}}} {
     set stream [open $path w]
     puts $stream "# Port arcs at $corner, $kind figures in ps, outputs' loads in fF;"
     puts $stream "# written by flow/model_derate.tcl, read by flow/model_derate.py."
@@ -204,13 +220,6 @@ proc nutmeg_model::write {path corner kind values {drivers {}} {loads {}} {drive
             set load [dict get $loads $name]
         }
         puts $stream [join [list $name $direction $delay $rf $clock [format %.3f $value] $load] "\t"]
-    }
-    foreach row $drives {
-        lassign $row name direction delay rf clock value
-        puts $stream [join [list $name $direction $delay $rf $clock [format %.3f $value] -] "\t"]
-    }
-    foreach {clock delay} $drivers {
-        puts $stream [join [list $clock clock - rise $clock [format %.3f $delay] -] "\t"]
     }
     close $stream
 }

@@ -113,3 +113,49 @@ The read-back's broken-view cases lib_late_output, lib_early_output,
 lib_arc_removed and the new libearly_late_output (the early model's
 ``trig_valid`` moved 200 ps late) were each refused on the views with the
 derate shift alone.
+
+The top's drivers
+-----------------
+
+Run 14's read-back (handoff_run14.rst) still failed the two model items:
+37 of 366 port slacks at each corner overstated by more than 1 ps, at most
+3.2 ps at SS and 3.5 ps at FF, all on the ring ports and ``scan_in``.
+Path reports of the model top at SS (OpenSTA, run 14's views) show the
+cause. The model's pins are lumped capacitances (``ring_clk`` 21.3 fF,
+``ring_in_valid`` 14.3 fF), so the top's BUFx2_ASAP7_75t_R driver delay
+into them is not the one the flat netlist computes into the routed net:
+70.2 ps to the model's ``ring_clk`` pin against 72.4 ps flat to the pins
+that the port drives, 47.7 ps into ``ring_in_valid`` against 53.5 ps. The
+correction had taken the flat figures for the top's.
+
+Correction (flow/handoff_top.tcl, flow/model_derate.tcl,
+flow/model_derate.py):
+
+* The func session sets every input delay to zero and measures the port
+  arcs from the clock edge, so that the targets hold the flat drivers'
+  delay into the block's own wires.
+* A top session per corner (sta) instantiates the written model under a
+  top that wires its ports out, reads the func constraints as written for
+  the hand-off on the top's ports (their reference pins, which lie inside
+  the block, dropped with the input delays set to zero, derates unset as
+  the read-back's top has none) and records each driver's delay to the
+  model's pin: the clock rows and the input rows of
+  nutmeg_fre_slow_top.tsv and nutmeg_fre_fast_top.tsv.
+* model_derate.py takes those delays in place of the flat ones.
+
+Views of run 14's results made with ``make handoff-views`` at 4 threads
+(8 min 42 s), read back with ``handoff_check.py --only timing`` against run
+14's flat figures: model slack less flat slack within 0.05 ps at both
+corners (shown as -0.0 to +0.0 ps), ``timing/slow/model`` and
+``timing/fast/model`` pass, and the worst output slacks from the models
+equal the flat ones (``trig_valid`` setup 297.3 ps at SS, 412.0 ps at FF).
+Top driver delays at SS / FF: ``clk`` 9.2 / 4.4 ps, ``ring_clk`` 70.2 /
+30.6 ps, ``ring_in_valid`` rising 47.7 / 20.2 ps, ``ring_in_data[13]``
+rising 3.0 / 1.5 ps.
+
+The correction holds for a top that drives the block as its constraints
+do, with a BUFx2_ASAP7_75t_R on each input. Another driver sees the same
+lumped pins and gets its own delay into them from the top's timer, but the
+difference between that delay and its delay into the routed net is not in
+the models: a few ps for a driver of like strength, as the figures above
+show for BUFx2.
