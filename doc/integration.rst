@@ -9,8 +9,10 @@ on the register ring, so no instance needs a strap.
 
 Figures below name the run that produced them. Run 14, one ``make
 signoff`` from a clean checkout of commit 707982e, is the released build
-(release 1.0): it passes the whole sign-off, the release bars and the
-project's own checks.
+(release 1.0, and release 1.1 at commit 2078de6 with corrected timing
+models): it passes the whole sign-off, the release bars and the project's
+own checks, and release 1.1's views pass their read-back
+(runs/handoff_release11.rst).
 
 Hand-off views
 --------------
@@ -56,8 +58,12 @@ early one; both carry the same setup and hold constraints. Read them as a
 pair, for example ``read_liberty -corner slow -max nutmeg_fre_slow.lib`` and
 ``read_liberty -corner slow -min nutmeg_fre_slow_early.lib``. The models'
 constraints are scalars and their delay tables are indexed by load alone,
-so they do not follow other drivers' slews at the block's pins; the
-netlist, SPEF and SDC are the exact view (see Open misses).
+so they do not follow other drivers' slews at the block's pins, and another
+driver's delay into a lumped pin differs from its delay into the routed
+net by a few ps (BUFx2 on ``ring_clk`` at SS: 70.2 ps against 72.4 ps).
+With the constraints' drivers, the models give every port slack of the
+netlist with SPEF within 0.05 ps at SS and FF (release 1.1, ``make
+handoff-check``). The netlist, SPEF and SDC are the exact view.
 
 Pins
 ----
@@ -314,15 +320,14 @@ Open misses
    * - item
      - figure
      - state
-   * - timing models
-     - port slack overstated against the netlist and SPEF by up to 3.2 ps
-       at SS and 3.5 ps at FF on 37 of 366 port slacks, all on ring ports,
-       with BUFx2 drivers on every input (run 14's views; 110 ps on run 13's
-       before the models carried the derates and the block's drivers)
-     - the top drives a lumped pin capacitance where the block's constraints
-       drive the routed net, and the slew of the drivers is in no table;
-       time the ports from the netlist, SPEF and SDC where the margin is
-       small
+   * - timing models with other drivers
+     - a driver other than BUFx2_ASAP7_75t_R sees the models' lumped pins,
+       and its delay into them differs from that into the routed net by a
+       few ps, which the models carry for BUFx2 alone (for BUFx2 on
+       ``ring_clk`` at SS, 70.2 ps into the pin and 72.4 ps into the net)
+     - the models match the netlist with SPEF within 0.05 ps with the
+       constraints' drivers; time the ports from the netlist, SPEF and SDC
+       where the margin is small
    * - hold at FF
      - +4.9 ps (run 14)
      - passes; the margin left for the chip's own hold analysis is small

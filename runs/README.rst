@@ -187,5 +187,8 @@ hold repair, which the flow runs after the clock tree.
 Other records: correlation_run9.rst (flow against sign-off),
 eco_incremental_run9.rst (incremental ECO route), power_grid_run11.rst
 (drop at full load), handoff_run11.rst and handoff_run13.rst (hand-off
-views read back), handoff_models.rst (timing models with the derates, on
-run 13's views), handoff_run14.rst (the release's views read back).
+views read back), handoff_models.rst (timing models with the derates and
+the top's driver delays, on run 13's and run 14's views), handoff_run14.rst
+(release 1.0's views read back), handoff_release11.rst (``make handoff``
+and its read-back for release 1.1, and ``make signoff`` again, on run 14's
+layout).

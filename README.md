@@ -16,10 +16,16 @@ of commit 707982e: synthesis to GDS, then the whole `signoff run` and the
 project's own checks. The sign-off passes (SIGNOFF PASS, 28 checks passed
 and none failed; console output in runs/run14_signoff.txt), the project's
 own checks pass on its netlist, `signoff run --release` passes on its
-results, and runs/signoff.csv holds its figures (`--record`). Release 1.0 is
-run 14's layout and commit 775f891, whose flow is commit 707982e's: the commits after 707982e change only the hand-off
-timing models, the CI suite's placement variant, documents and records,
-none of which `make signoff` builds or checks.
+results, and runs/signoff.csv holds its figures (`--record`).
+
+Release 1.1 is commit 2078de6 with run 14's layout. Its flow is commit
+707982e's, so run 14 is its build; it differs from release 1.0 (commit
+775f891, the same layout) in the hand-off timing models, which now take the
+top's driver delays into their lumped pins. In run 14's checkout brought to
+commit 2078de6, `make handoff` rebuilt no flow stage and built every view,
+`make handoff-check` passed every item and `make handoff-check-bad` refused
+every broken view, and `make signoff` passed again on the same results
+(runs/handoff_release11.rst).
 
 ## Targets and results
 
@@ -49,6 +55,7 @@ netlists. Run 14 is `make signoff` from a clean checkout of commit 707982e.
 | IR drop at full load | 3% per rail, of which the block's grid is designed for 1% | 0.520% on VDD and 0.564% on VSS (estimate: placeholder macro power) | run 14, make signoff |
 | die area | at most 25,000 um2 | 24,995.4 um2 (192.866 x 129.6 um) | run 14, make signoff (goals) |
 | routing on M1 to M7 | no overflow, no DRC | overflow 0 at global route, 0 violations in detailed routing, routing check 6 of 6, DRC 0 judged | run 14, make signoff |
+| port budgets from the timing models | 330 ps in, 376 ps out | met at both corners: worst setup 82.1 ps (rst_n, SS), worst hold 12.2 ps (rst_n, FF); models within 0.05 ps of the netlist with SPEF on all 366 port slacks | release 1.1, make handoff-check |
 | operand isolation | idle multipliers hold their inputs | 0 operand bit changes at idle edges, 313,730 at work edges, 14 multipliers, quarter window | run 14, make signoff (own checks) |
 
 ## Running
@@ -63,7 +70,7 @@ KLayout, as installed.
 | `make function` | the lock, design, bench, mutants and coverage checks alone |
 | `make flow-place`, `make flow-final` | the flow through placement, or to GDS |
 | `make signoff` | rebuilds to GDS, then runs the whole `signoff run` and the project's own checks |
-| `make handoff` | builds the released layout, then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models (a late library for max analysis and an early one for min, with the derates), netlist, SS and FF SPEF, stand-alone func and shift SDC, pin orders |
+| `make handoff` | builds the released layout, then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models (a late library for max analysis and an early one for min, with the derates and the top's driver delays), netlist, SS and FF SPEF, stand-alone func and shift SDC, pin orders |
 | `make handoff-views`, `make handoff-check` | the views of an existing run (HANDOFF_RESULTS), and their read-back as an integrator would (LEF size and pin order, the models' ports and arcs in OpenSTA, port timing from the models against the sign-off's figures); `make handoff-check-bad` feeds each read-back check a broken view |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make flow-image`, `make flow-timing`, `make flow-clock` | the layout picture, the worst paths and the clock tree report of a stage |
@@ -117,34 +124,35 @@ Closed:
 - Own checks on run 14's netlist pass (scan shift, four-state, power ratios,
   operand toggles, gated share, SLVT share), and each fails on its bad
   inputs.
-- Hand-off views of run 14 are built by `make handoff-views` at the release
-  commit; their read-back passes the LEF, pin-order, GDS, SDC, budget and
-  flat-timing items and fails the two model-accuracy items below
-  (runs/handoff_run14.rst).
-- Timing models with the derates and the block's drivers: overstated port
-  slack down from 110 ps to 6.5 ps at SS on run 13's views
-  (runs/handoff_models.rst), 3.5 ps at most on run 14's.
+- Hand-off views: `make handoff` from run 14's checkout at commit 2078de6
+  builds every view without rebuilding a flow stage, and the read-back
+  passes every item: LEF size, pins, pin order, supplies and access, GDS,
+  the four Liberty models' ports and arcs, the stand-alone SDC of both modes
+  against the block's own constraints, the port budgets from the models,
+  the models against the netlist with SPEF, and the sign-off's output
+  slacks (runs/handoff_release11.rst).
+- Timing models: they carry the derates, the block's drivers and the top's
+  driver delays into their lumped pins. Overstated port slack went from
+  110 ps on run 13's first views to 3.5 ps on run 14's and to under 0.05 ps
+  with the top's driver delays (runs/handoff_models.rst).
 
 Open:
 
-- The Liberty models still overstate some port slack against the netlist
-  and SPEF: on run 14's views 37 of 366 port slacks at each corner by more
-  than 1 ps, at most 3.2 ps at SS and 3.5 ps at FF, all on ring ports
-  (runs/handoff_run14.rst); on run 13's views they read up to 110 ps before
-  they carried the derates and the block's drivers (runs/handoff_models.rst).
-  `make handoff-check` fails its two model items, whose limit is 1 ps. The
-  netlist, SPEF and SDC are the exact view.
+- The timing models hold for a top that drives the block as its
+  constraints do (BUFx2_ASAP7_75t_R on each input). Another driver's delay
+  into a model's lumped pin differs from its delay into the routed net by a
+  few ps, which the models carry for BUFx2 alone (for BUFx2 on `ring_clk`
+  at SS the two are 70.2 and 72.4 ps). The netlist, SPEF and SDC are the
+  exact view.
 - Hold at FF passes with 4.9 ps (run 14). The chip's flat timing may read
   a block's hold 4 to 6 ps worse than the block alone, so the margin left
   for it is small. The worst slew at SS is 318 ps against the 320 ps limit,
   on a scan-enable pin.
-- `make handoff` was not run as one command from the clean checkout: its
-  view stage, `make handoff-views`, ran at the release commit on run 14's
-  results, whose flow part was up to date (runs/handoff_run14.rst).
 - CI places the block in a variant of its own, `ci`, whose global
   placement is not timing-driven: the timing-driven placer's repair calls
   took 13 of CI's 35 minutes. In a trial at 4 threads beside another run,
   global placement took 3 min 33 s and the suite's flow part 26 min 40 s.
+  CI's run on the CI machine after that change took 25 min 45 s in all.
   CI therefore does not place the block as the released flow does; only
   `make signoff` runs that placement.
 - The tree stage reads the constraints three times (flow/cts_repair.tcl).
