@@ -330,7 +330,9 @@ Open misses
        where the margin is small
    * - hold at FF
      - +4.9 ps (run 14)
-     - passes; the margin left for the chip's own hold analysis is small
+     - passes; the margin left for the chip's own hold analysis is small.
+       With BUFx2, BUFx12f or BUFx16f on the clock ports at 0 to 40 ps
+       input slew the worst hold stays 4.86 ps (runs/hold_clock_drive.rst)
 
 Results
 -------

@@ -191,4 +191,5 @@ views read back), handoff_models.rst (timing models with the derates and
 the top's driver delays, on run 13's and run 14's views), handoff_run14.rst
 (release 1.0's views read back), handoff_release11.rst (``make handoff``
 and its read-back for release 1.1, and ``make signoff`` again, on run 14's
-layout).
+layout), hold_clock_drive.rst (hold at FF under other clock drivers, on
+release 1.1's views).

@@ -146,7 +146,9 @@ Open:
   exact view.
 - Hold at FF passes with 4.9 ps (run 14). The chip's flat timing may read
   a block's hold 4 to 6 ps worse than the block alone, so the margin left
-  for it is small. The worst slew at SS is 318 ps against the 320 ps limit,
+  for it is small. Stronger clock drivers and slower input slews at the
+  clock ports leave the worst hold at 4.86 ps (runs/hold_clock_drive.rst);
+  the chip's own parasitics and OCV at the block's edge were not analysed. The worst slew at SS is 318 ps against the 320 ps limit,
   on a scan-enable pin.
 - CI places the block in a variant of its own, `ci`, whose global
   placement is not timing-driven: the timing-driven placer's repair calls
