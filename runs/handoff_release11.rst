@@ -114,6 +114,42 @@ in, 376 ps out) from the models: worst setup 82.1 ps (``rst_n``, SS),
 worst hold 12.2 ps (``rst_n``, FF). ``scan_en`` has no arc in the models,
 since the func constraints hold it at 0.
 
+One corner a session
+--------------------
+
+The func session and the read-back's flat step load SS and FF together. To
+see that neither corner's port timing takes the other's delays, each port's
+worst setup and hold slack was timed again from the same views in an sta
+session with one corner loaded, for each corner (the session below, at 4
+threads, not part of the repository): all 366 port slacks at each corner
+equal the two-corner read-back's (flat_func.tsv of the read-back), to the
+printed digits.
+
+.. code-block:: tcl
+
+   source $env(FLOW_VARS)
+   set V $env(HANDOFF)
+   set corner $env(C)
+   define_corners $corner
+   foreach library $env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $library }
+   read_verilog $V/nutmeg_fre.v
+   link_design nutmeg_fre
+   read_spef -corner $corner $V/nutmeg_fre_$corner.spef
+   read_sdc $V/nutmeg_fre_func.sdc
+   set out [open one_$corner.tsv w]
+   foreach port [concat [all_inputs] [all_outputs]] {
+     set name [get_full_name $port]
+     if {$name in {clk ring_clk}} continue
+     set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+     set r {}
+     foreach d {max min} {
+       set p [find_timing_paths $side $port -path_delay $d -group_path_count 1 -endpoint_path_count 1]
+       lappend r [expr {[llength $p] ? [get_property [lindex $p 0] slack] : "none"}]
+     }
+     puts $out "$name\t[join $r \t]"
+   }
+   close $out
+
 Broken views
 ------------
 
