@@ -138,6 +138,10 @@ Closed:
 
 Open:
 
+- Release 1.1 was not rebuilt from a fresh clone of commit 2078de6. Its
+  flow is commit 707982e's, which run 14 built from a clean clone; the
+  hand-off and the second sign-off ran in run 14's checkout brought
+  forward to 2078de6 (runs/handoff_release11.rst).
 - The timing models hold for a top that drives the block as its
   constraints do (BUFx2_ASAP7_75t_R on each input). Another driver's delay
   into a model's lumped pin differs from its delay into the routed net by a
