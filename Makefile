@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/nutmeg_fre.toml

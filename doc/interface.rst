@@ -351,7 +351,8 @@ refused while the engine is running or stopping.
      - ``CONTROL``
      - W
      -
-     - bit 0 start, bit 1 stop, bit 2 full pass, bit 3 clear accumulators
+     - bit 0 start, bit 1 stop, bit 2 full pass, bit 3 clear accumulators,
+       bit 4 load thresholds (from release 1.2, see Loading thresholds)
    * - 0x0001
      - ``STATUS``
      - R
@@ -366,12 +367,14 @@ refused while the engine is running or stopping.
      - ``UPPER``
      - RW, write stopped only
      - 0x7FFF
-     - upper entry threshold, Q4.12
+     - upper entry threshold, Q4.12; also loaded from ``STAGE0`` by ``CONTROL``
+       bit 4 in every state
    * - 0x0004
      - ``LOWER``
      - RW, write stopped only
      - 0x8000
-     - lower entry threshold, Q4.12
+     - lower entry threshold, Q4.12; also loaded from ``STAGE1`` by ``CONTROL``
+       bit 4 in every state
    * - 0x0005
      - ``CREDIT``
      - R
@@ -444,6 +447,38 @@ and stop set is refused. Clear accumulators while the engine is running or
 stopping refuses the whole write. Start while running and stop while
 stopped have no effect and are not refused. Within one write, clear
 accumulators and full pass act before start.
+
+Loading thresholds
+~~~~~~~~~~~~~~~~~~
+
+From release 1.2 (ECO 1) the host can replace both entry thresholds while the
+engine runs, as one pair, without a stop. It writes the new upper threshold
+to ``STAGE0`` and the new lower one to ``STAGE1``, then writes ``CONTROL``
+with bit 4 set:
+
+* The load copies ``STAGE0`` into ``UPPER`` and ``STAGE1`` into ``LOWER`` at
+  one ``clk`` edge, so both change together. It is accepted in every engine
+  state: stopped, running and stopping.
+* The pair changes at the edge at which the write's commands take effect:
+  the command's slot ``s``, which is the start's or the stop's slot when the
+  write carries a start or a stop. Like those, it follows the ring handshake
+  and is a few ``clk`` cycles after the frame's last word.
+* Thresholds are read only at the trigger compare, in the cycle before the
+  trigger registers: the score of slot ``t`` is compared in the cycle after
+  edge ``t + LATENCY - 1``. The new pair therefore judges the scores of every
+  slot from ``s - (LATENCY - 1)`` on, those already in flight at the load as
+  well as later ones. The scores of slots up to ``s - LATENCY`` are judged by
+  the old pair. No score is compared with one old and one new threshold.
+* ``UPPER`` and ``LOWER`` read the new values from the next access on.
+* A ``CONTROL`` write that is refused for its other bits (start with stop,
+  or clear while the engine is running or stopping) loads nothing.
+* A core reset restores 0x7FFF and 0x8000. When a load and the core reset
+  act in the same cycle, the reset wins.
+* Unchanged: direct writes of ``UPPER`` and ``LOWER`` stay stopped only,
+  ``STAGE0`` to ``STAGE11`` stay writable in every state, and the pair's
+  order is not checked (``LOWER`` above ``UPPER`` is accepted, as with direct
+  writes). Triggers, latency, throughput and every port are as in release
+  1.1.
 
 Table rows in staging:
 
@@ -587,3 +622,51 @@ against the reference model cover each case.
    * - a frame for this engine during an open handshake
      - refused
      - ``ring``
+
+Loads of thresholds (``CONTROL`` bit 4, from release 1.2) meet other
+requests as follows. ``s`` is the command's slot. The runs are those of
+release 1.2's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - runs
+   * - load alone, running, ticks in flight
+     - scores of slots from ``s - LATENCY + 1`` on are judged by the new pair,
+       earlier ones by the old; the engine keeps running
+     - ``thresholds``
+   * - load alone, stopped
+     - the pair changes; the first scores after the next start use it
+     - ``thresholds``
+   * - load with start
+     - the pair changes at the start's slot; every score of the run uses it
+     - ``thresholds``
+   * - load with stop, ticks in flight
+     - the pair changes at the stop's slot; ticks in flight from slots
+       ``s - LATENCY + 1`` to ``s - 1`` are judged by the new pair, earlier
+       ones by the old
+     - ``thresholds``
+   * - load with full pass, running
+     - both take effect at slot ``s``
+     - ``thresholds``
+   * - load in a refused ``CONTROL`` write (start with stop, or clear while
+       running)
+     - nothing loaded, thresholds unchanged
+     - ``thresholds``
+   * - load whose effect edge meets the cycle of a core reset
+     - the reset wins: 0x7FFF and 0x8000; the access is executed before the
+       reset or not at all
+     - ``thresholds``
+   * - load framed in the first cycles after a core reset
+     - refused, as every request in the 31 ``clk`` cycles after the reset;
+       nothing loaded
+     - ``thresholds``
+   * - load during a ring reset
+     - executed at most once, both thresholds or neither; an answer that the
+       ring reset discards leaves the frame without a reply
+     - ``thresholds``
+   * - load while stopping
+     - accepted; the pair changes at slot ``s``
+     - none, not reachable through the ring (see Engine states)

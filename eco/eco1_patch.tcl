@@ -1,0 +1,410 @@
+# ECO 1 on release 1.1's routed database: the functional patch, placed among
+# locked cells, repaired, and routed incrementally.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco_load.tcl
+eco_load $::env(ECO_IN).odb
+source $::env(FLOW_DIR)/final_setup.tcl
+
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set ::nutmeg_ports_no_trim 1
+source $::env(FLOW_DIR)/clock_ports.tcl
+
+proc eco1_report {label} {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+    utl::info FLW 940 [format "%s: setup %.1f ps, hold %.1f ps, worst slew slack %.1f ps, %d slew misses" \
+        $label $setup $hold [sta::max_slew_check_slack] [sta::max_slew_violation_count]]
+}
+
+# released parasitics at both corners, constraints read once after them
+read_spef -corner slow $results/$::env(ECO_IN).spef
+read_spef -corner fast $results/$::env(ECO_IN).spef
+eco_constraints
+eco1_report "release 1.1"
+
+# every cell's master and place, and every net's pins
+proc eco1_cell_state {inst} {
+    set box [$inst getBBox]
+    return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+}
+proc eco1_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set cells {}
+set fillers {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [eco1_cell_state $inst]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lappend fillers [list [$inst getName] {*}[eco1_cell_state $inst]]
+    }
+}
+set pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins [$net getName] [eco1_pins $net]
+    }
+}
+
+# The fillers go for the placement of the new cells, and those that the new
+# cells leave free come back under their own names afterwards.
+remove_fillers
+utl::info FLW 941 "[llength $fillers] fillers removed for the placement"
+
+source $::env(FASTROUTE_TCL)
+read_guides $results/$::env(ECO_IN).guide
+global_route -start_incremental
+
+# functional patch
+proc eco1_net {handle} {
+    set block [ord::get_db_block]
+    lassign $handle kind name pin
+    switch $kind {
+        new {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
+            return $net
+        }
+        pin {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                utl::error FLW 942 "patch source $name is not in the database"
+            }
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} {
+                utl::error FLW 943 "patch source $name/$pin has no net"
+            }
+            return $net
+        }
+        port {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                utl::error FLW 944 "patch source port $name is not in the database"
+            }
+            return [$bterm getNet]
+        }
+    }
+    utl::error FLW 945 "unknown patch source $handle"
+}
+
+set ::eco1_added {}
+set ::eco1_unhooked {}
+proc eco1_cell {name master connections} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        utl::error FLW 946 "no master $master"
+    }
+    set inst [odb::dbInst_create $block $cell $name]
+    foreach {pin handle} $connections {
+        [$inst findITerm $pin] connect [eco1_net $handle]
+    }
+    lappend ::eco1_added $inst
+}
+proc eco1_connect {name pin handle} {
+    set block [ord::get_db_block]
+    set iterm [[$block findInst $name] findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [eco1_net $handle]
+    if {$old ne "NULL"} {
+        lappend ::eco1_unhooked $old
+    }
+}
+source $results/eco1_patch_cells.tcl
+utl::info FLW 947 "[llength $::eco1_added] cells added, [llength $::eco1_unhooked] register inputs moved"
+
+# dead gates swept from the unhooked nets back
+proc eco1_loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+set swept {}
+set work $::eco1_unhooked
+while {[llength $work] > 0} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {[eco1_loads $net] > 0} {
+        continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram|fakeregfile)} $master]} {
+            continue
+        }
+        set live 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [eco1_loads [$iterm getNet]] > 0} {
+                set live 1
+            }
+        }
+        if {$live} {
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        lappend swept [$inst getName]
+        odb::dbInst_destroy $inst
+        lappend work {*}$inputs
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+set listing [open $results/eco1_swept.txt w]
+puts $listing [join [lsort $swept] "\n"]
+close $listing
+utl::info FLW 948 "[llength $swept] dead gates swept"
+
+# New cells start at the mean of the cells that they connect, a few rounds
+# over the chains of new cells, and are then legalised among locked cells.
+set places {}
+foreach inst $::eco1_added {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell ne $inst && [lsearch -exact $::eco1_added $cell] < 0} {
+                lassign [$cell getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    if {[llength $xs] == 0} {
+        utl::error FLW 949 "[$inst getName] connects to no placed cell"
+    }
+    dict set places $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+foreach inst $::eco1_added {
+    lassign [dict get $places $inst] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc eco1_legalise {label} {
+    global block cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 950 "$label: [llength $locked] released cells locked while the new ones were legalised"
+}
+eco1_legalise "patch"
+
+# parasitics: the released extraction where a net kept its pins, placement
+# estimates elsewhere
+proc eco1_changed_nets {} {
+    global block pins cells
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [eco1_pins $net]} {
+            dict set changed $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [eco1_cell_state $inst]} {
+            continue
+        }
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $changed]
+}
+proc eco1_parasitics {label} {
+    global results
+    set changed [eco1_changed_nets]
+    set listing [open $results/eco1_changed_nets.txt w]
+    puts $listing [join $changed "\n"]
+    close $listing
+    exec python3 $::env(FLOW_DIR)/spef_drop_nets.py $results/$::env(ECO_IN).spef \
+        $results/eco1_changed_nets.txt $results/eco1_kept.spef
+    estimate_parasitics -placement
+    read_spef -corner slow $results/eco1_kept.spef
+    read_spef -corner fast $results/eco1_kept.spef
+    eco1_report "$label, [llength $changed] nets estimated"
+}
+eco1_parasitics "patch placed"
+
+# the paths through the patch at placement
+set patch_pins {}
+foreach inst $::eco1_added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend patch_pins [sta::db_pin_to_sta $iterm]
+        }
+    }
+}
+report_checks -path_delay max -through $patch_pins -format full_clock_expanded -digits 1 \
+    -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay min -through $patch_pins -format full_clock_expanded -digits 1 \
+    -group_path_count 3 -endpoint_path_count 1
+report_checks -path_delay max -format full_clock_expanded -digits 1 -group_path_count 3 -endpoint_path_count 1
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "placed"} {
+    exit
+}
+
+# Repair inserts cells and swaps threshold-voltage flavours of one footprint
+# only: a resized cell of another width would move its neighbours.
+repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN) -setup_margin 5 -match_cell_footprint \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]] && [lsearch -exact $::eco1_added $inst] < 0} {
+        lappend ::eco1_added $inst
+    }
+}
+eco1_legalise "repair"
+check_placement -verbose
+eco1_parasitics "repaired"
+if {[info exists ::env(ECO_TRIAL)]} {
+    exit
+}
+
+# Incremental route: the wires of every net whose pins changed are destroyed,
+# and so are those of the nets whose pins the router finds without access
+# (DRT-1231).
+proc eco1_destroy_wires {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+set rerouted [eco1_changed_nets]
+utl::info FLW 951 "[llength $rerouted] nets changed, [eco1_destroy_wires $rerouted] of them had wires"
+global_route -end_incremental
+
+set drc_report $::env(REPORTS_DIR)/eco1_drc.rpt
+set drt_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+    file delete -force $drc_report
+    if {![catch {detailed_route {*}$drt_args} message]} {
+        break
+    }
+    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+        error $message
+    }
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set pin_name [string range $pin [expr {[string last / $pin] + 1}] end]
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    utl::warn FLW 952 "detailed route stopped on $pin (DRT-1231); net [$net getName] rerouted too"
+    lappend rerouted [$net getName]
+    eco1_destroy_wires [list [$net getName]]
+}
+set listing [open $results/eco1_rerouted.txt w]
+puts $listing [join [lsort -unique $rerouted] "\n"]
+close $listing
+utl::info FLW 953 "[llength [lsort -unique $rerouted]] nets rerouted"
+
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$drt_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
+
+# fillers back under their own names where the new cells left room, then the
+# gaps that remain
+set taken {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set restored 0
+set dropped {}
+foreach filler $fillers {
+    lassign $filler name master x y orient
+    set cell [[ord::get_db] findMaster $master]
+    set width [$cell getWidth]
+    set free 1
+    if {[dict exists $taken $y]} {
+        foreach span [dict get $taken $y] {
+            lassign $span low high
+            if {$x < $high && $x + $width > $low} {
+                set free 0
+                break
+            }
+        }
+    }
+    if {!$free} {
+        lappend dropped $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+set listing [open $results/eco1_fillers_removed.txt w]
+puts $listing [join [lsort $dropped] "\n"]
+close $listing
+utl::info FLW 954 "$restored fillers restored, [llength $dropped] removed under new cells"
+filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Extraction drops the router's patch wires, so the database is written
+# before the check's own session extracts it.
+orfs_write_db $results/$::env(ECO_OUT).odb
+write_sdc -no_timestamp $results/$::env(ECO_OUT).sdc
