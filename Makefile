@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco1.mk
+include scripts/worst_paths.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/nutmeg_fre.toml
@@ -38,16 +39,28 @@ function:
 early: flow-place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# full sign-off
-# The whole run and the project's own checks all run, whatever fails first,
-# and the target fails if any of them did.
-signoff: flow-final
-	status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
+# full sign-off of both levels, the released block and ECO 1
+# The two sign-off runs and both sets of own checks all run side by side,
+# whatever fails first, and the target fails if any of them did. Each run
+# takes SIGNOFF_JOBS cores.
+.PHONY: signoff-run-eco1 own-checks-eco1 function-eco1
+signoff: flow-final eco1 eco1-src
+	$(MAKE) -k -j 4 signoff-run signoff-run-eco1 own-checks own-checks-eco1
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nutmeg_fre
+
+SIGNOFF_ECO1_CONFIG = signoff/nutmeg_fre_eco1.toml
+
+signoff-run-eco1:
+	$(SIGNOFF) run $(SIGNOFF_ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nutmeg_fre_eco1
+
+own-checks-eco1:
+	$(MAKE) -k checks CHECK_RESULTS=$(ECO1_RESULTS) CHECK_WORK=$(CURDIR)/build/checks_eco1 \
+		CHECK_RTL=$(ECO1_SRC)/rtl POWER_SOURCES=$(ECO1_SRC)
+
+function-eco1: eco1-src
+	$(SIGNOFF) run $(SIGNOFF_ECO1_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/function_eco1
 
 own-checks: checks

@@ -5,7 +5,9 @@ Each row is a fault of the Nutmeg-FRE plan, shown on a concrete case worked
 through it, with the fix now in the Nutmeg-FRE specification and interface.
 Rows O cover ordinary operation, rows L limits, errors and mode changes, and
 rows B the budgets. Rows C are cases found after the plan was fixed, and
-rows R faults of the implementation found after run 11. Runs
+rows R faults of the implementation found after run 11. Rows E are faults
+of the plan of ECO 1 (thresholds loaded while running), fixed in that plan
+before the patch was written. Runs
 named by a plusarg (``+test=workload``) are runs of the top-level testbench,
 and directed runs are described by what they do. The table names the
 intended coverage. Results are kept with the run records.
@@ -243,3 +245,52 @@ intended coverage. Results are kept with the run records.
        with a token in flight and starts on a small credit with the refill
        armed. Start while stopping cannot be reached through the ring at
        the specified clocks, so no run covers it.
+   * - E1
+     - A ``CONTROL`` write has the setting-apply flop low, so a load put on
+       the thresholds' ring-data input loads nothing, and a load select
+       placed ahead of the reset term takes ``STAGE0`` when a core reset and
+       the load meet.
+     - serious
+     - The load is ORed into the ``UPPER`` and ``LOWER`` write selects, the
+       data select chooses ``STAGE0`` or ``STAGE1``, reset stays first, and
+       the load term enters the D input of the settings gate's enable
+       register, not the gate's enable pin.
+     - The bench's threshold cases with a load at the cycle of a core reset
+       and in the first cycle after one; sign-off's equiv of
+       ``nutmeg_fre_eco1`` against the patched synthesis.
+   * - E2
+     - Thresholds are read only at the trigger compare, so a stop that
+       carries a load gives in-flight scores of earlier slots the new pair,
+       which no rule stated per slot explains.
+     - serious
+     - The Nutmeg-FRE interface, Loading thresholds, states the rule at the
+       compare: every score compared from the write's effect edge on uses
+       the new pair, which covers the slots from ``LATENCY - 1`` before the
+       command's slot. The reference model applies it there.
+     - The bench's threshold cases: a load alone, with stop, with start and
+       with full pass while ticks are in flight, with a z-score between the
+       old and the new thresholds in every in-flight slot.
+   * - E3
+     - On a filled routed block, upsized cells grow and ``repair_timing``
+       removes buffers by default, so an ECO that keeps placement cannot
+       pass with resizing and no free sites.
+     - serious
+     - The patch only inserts cells. Fillers are removed where new cells go
+       and listed as removed with their reason, the rows are filled again,
+       unchanged cells are locked around detailed placement, resizing is
+       limited to threshold-voltage swaps of one footprint, and repair runs
+       without buffer removal.
+     - Sign-off of ``nutmeg_fre_eco1``: ``[frozen]`` keeps placement and the
+       goal ``cells_moved`` is 0.
+   * - E4
+     - The router moves neighbours and clock trunks, an incremental route
+       on run 9 touched the whole die, and hold at FF had 4.9 ps of margin,
+       so a route and repair scope limited to the changed nets was too
+       narrow.
+     - moderate
+     - ``nets_rerouted`` is bounded from a trial route, the whole block is
+       extracted and timed at SS and FF after the route with hold repaired
+       wherever it fails, and a reroute of the whole block is only the
+       recorded fallback.
+     - Sign-off of ``nutmeg_fre_eco1`` at both corners, and the ECO's run
+       record with slack before and after.

@@ -36,7 +36,10 @@ installed tools. The views are build products and are not committed.
        late one (nutmeg_fre_slow.lib) for max analysis and the early one
        (nutmeg_fre_slow_early.lib) for min analysis
    * - SPEF
-     - parasitics extracted from the routed block
+     - parasitics extracted from the routed block, as nutmeg_fre_slow.spef and
+       nutmeg_fre_fast.spef. The kit has one set of extraction rules, so the
+       two files are one extraction, and hold at FF is read with the same RC
+       as setup at SS. Sign-off's corners check notes the same.
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
    * - pin orders

@@ -818,3 +818,46 @@ has ended. The bridge therefore refuses every request for 31 ``clk`` cycles
 (29 ns) after reset, which covers the 20 ns (22 cycles) and the three cycles
 of the request synchronizer. The refusal is back well before the frame's
 header leaves.
+
+ECO 1: thresholds loaded while running
+--------------------------------------
+
+Entry thresholds are adjusted during the trading day. In release 1.1
+``UPPER`` and ``LOWER`` are written only while the engine is stopped, so each
+adjustment costs a stop and a start, and the ticks of that gap are dropped.
+Release 1.2 adds ``CONTROL`` bit 4, which loads ``STAGE0`` into ``UPPER`` and
+``STAGE1`` into ``LOWER`` at one ``clk`` edge in every engine state. Its rules
+at the ports are in the Nutmeg-FRE interface, Loading thresholds.
+
+The change is made in the control unit only. The bit is decoded under the
+accepted write, as clear accumulators is, and the resulting load term is
+ORed into the write selects of the 32 threshold flops, whose data select
+then chooses the staging words in place of the ring data. Reset stays ahead
+of both. The settings clock gate must open for the load's edge, so the term
+is also ORed into the D input of that gate's enable register. It never
+reaches the gate's enable pin, which would put ring decode on the gate's
+setup path. The write's effect edge is the one at which its start and stop
+act, so the pair changes at the command's slot. Thresholds are read only at
+the trigger compare, in the cycle before the trigger registers, which is why
+the new pair judges the in-flight scores of the ``LATENCY - 1`` slots before
+the command's slot as well as every later one.
+
+No flop, clock gate, port, memory or crossing is added. The four-phase
+handshake carries the command as it carries start and stop.
+
+The change is an ECO on release 1.1's routed database. Release 1.1's RTL,
+constraints and flow scripts are unchanged, so that ``make`` still rebuilds
+its layout, and the RTL, model and testbench changes are patches that the
+build applies to a copy. The patched RTL is synthesised with the frozen
+settings, and the cones of the changed registers in that synthesis are
+copied into the routed database. A cone is copied only down to the nets
+that the released synthesis already has, with the same structure and a
+driver that the database still holds, so the copy holds only what the
+change made new. Gates of the released cones that are left without loads
+are removed. New cells are placed in the rows' free sites among locked
+cells, repair may insert buffers and swap threshold-voltage flavours of one
+footprint, and the changed nets are routed again incrementally. The ECO has
+a sign-off configuration of its own, with the block's limits, a frozen
+table that holds ports, pins, outline, placement and the clock tree of the
+released layout, and bounds on the cells added, removed and moved and on
+the nets rerouted.

@@ -114,7 +114,7 @@ proc eco1_connect {name pin handle} {
     $iterm disconnect
     $iterm connect [eco1_net $handle]
     if {$old ne "NULL"} {
-        lappend ::eco1_unhooked $old
+        lappend ::eco1_unhooked [$old getName]
     }
 }
 source $results/eco1_patch_cells.tcl
@@ -130,12 +130,17 @@ proc eco1_loads {net} {
     }
     return $count
 }
+# Empty nets are destroyed once the incremental global route has ended,
+# since destroying them under its callbacks crashed (double free in
+# dbTable<_dbNet>::destroy). Nets go by name, since a net can be reached twice and its handle is gone
+# once destroyed.
 set swept {}
-set work $::eco1_unhooked
+set ::eco1_empty {}
+set work [lsort -unique $::eco1_unhooked]
 while {[llength $work] > 0} {
-    set net [lindex $work 0]
+    set net [$block findNet [lindex $work 0]]
     set work [lrange $work 1 end]
-    if {[eco1_loads $net] > 0} {
+    if {$net eq "NULL" || [eco1_loads $net] > 0} {
         continue
     }
     set drivers {}
@@ -161,7 +166,7 @@ while {[llength $work] > 0} {
         set inputs {}
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
+                lappend inputs [[$iterm getNet] getName]
             }
         }
         lappend swept [$inst getName]
@@ -169,7 +174,7 @@ while {[llength $work] > 0} {
         lappend work {*}$inputs
     }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
+        lappend ::eco1_empty [$net getName]
     }
 }
 set listing [open $results/eco1_swept.txt w]
@@ -177,32 +182,64 @@ puts $listing [join [lsort $swept] "\n"]
 close $listing
 utl::info FLW 948 "[llength $swept] dead gates swept"
 
-# New cells start at the mean of the cells that they connect, a few rounds
-# over the chains of new cells, and are then legalised among locked cells.
-set places {}
-foreach inst $::eco1_added {
-    set xs {}
-    set ys {}
+# New cells start at the mean of what they connect: the driver of each input
+# net and the loads of the output net. Cells that connect only to other new
+# cells wait for those, and two more rounds settle the chains.
+proc eco1_neighbours {inst} {
+    set others {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
         foreach other [$net getITerms] {
-            set cell [$other getInst]
-            if {$cell ne $inst && [lsearch -exact $::eco1_added $cell] < 0} {
-                lassign [$cell getLocation] x y
-                lappend xs $x
-                lappend ys $y
+            if {[$other getInst] eq $inst} {
+                continue
+            }
+            if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
+                lappend others [$other getInst]
             }
         }
     }
-    if {[llength $xs] == 0} {
-        utl::error FLW 949 "[$inst getName] connects to no placed cell"
+    return $others
+}
+set places {}
+foreach inst $::eco1_added {
+    dict set neighbours $inst [eco1_neighbours $inst]
+}
+for {set round 0} {$round < [llength $::eco1_added] + 2} {incr round} {
+    set moved 0
+    foreach inst $::eco1_added {
+        set xs {}
+        set ys {}
+        foreach other [dict get $neighbours $inst] {
+            if {[dict exists $places $other]} {
+                lassign [dict get $places $other] x y
+            } elseif {[lsearch -exact $::eco1_added $other] < 0} {
+                lassign [$other getLocation] x y
+            } else {
+                continue
+            }
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        if {![dict exists $places $inst]} {
+            incr moved
+        }
+        dict set places $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     }
-    dict set places $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    if {$moved == 0 && [dict size $places] == [llength $::eco1_added]} {
+        break
+    }
 }
 foreach inst $::eco1_added {
+    if {![dict exists $places $inst]} {
+        utl::error FLW 949 "[$inst getName] connects to no placed cell"
+    }
     lassign [dict get $places $inst] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
@@ -271,16 +308,10 @@ proc eco1_parasitics {label} {
     eco1_report "$label, [llength $changed] nets estimated"
 }
 eco1_parasitics "patch placed"
+orfs_write_db $results/eco1_placed.odb
 
 # the paths through the patch at placement
-set patch_pins {}
-foreach inst $::eco1_added {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend patch_pins [sta::db_pin_to_sta $iterm]
-        }
-    }
-}
+set patch_pins [get_pins -of_objects [get_cells {eco1_cell_*}] -filter "direction == output"]
 report_checks -path_delay max -through $patch_pins -format full_clock_expanded -digits 1 \
     -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
 report_checks -path_delay min -through $patch_pins -format full_clock_expanded -digits 1 \
@@ -291,12 +322,17 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "placed"} {
 }
 
 # Repair inserts cells and swaps threshold-voltage flavours of one footprint
-# only: a resized cell of another width would move its neighbours.
+# only: a resized cell of another width would move its neighbours. The
+# parasitics are read again before each step, since repair_design leaves
+# placement estimates on every net: after it, the hold repair of a trial saw
+# one endpoint under its margin where 41 were (the new selects read -19.8 ps,
+# because the settings gate's branch is 72 ps later than the staging one's).
+set repair_args [list -match_cell_footprint -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose]
 repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint -verbose
-repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_buffer_removal -skip_pin_swap \
-    -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN) -setup_margin 5 -match_cell_footprint \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+eco1_parasitics "slew repaired"
+repair_timing -setup -setup_margin 0 {*}$repair_args
+eco1_parasitics "setup repaired"
+repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN) -setup_margin 5 {*}$repair_args
 foreach inst [$block getInsts] {
     if {![dict exists $cells [$inst getName]] && [lsearch -exact $::eco1_added $inst] < 0} {
         lappend ::eco1_added $inst
@@ -330,6 +366,12 @@ proc eco1_destroy_wires {names} {
 set rerouted [eco1_changed_nets]
 utl::info FLW 951 "[llength $rerouted] nets changed, [eco1_destroy_wires $rerouted] of them had wires"
 global_route -end_incremental
+foreach name [lsort -unique $::eco1_empty] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
 
 set drc_report $::env(REPORTS_DIR)/eco1_drc.rpt
 set drt_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]

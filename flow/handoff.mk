@@ -1,11 +1,14 @@
 # hand-off views
-# handoff builds the released layout first, handoff-views reads the results
-# in HANDOFF_RESULTS as they stand (6_final.odb, .spef, .gds and .v), so that
-# another run's database can be handed off.
+# handoff builds the released layout first (release 1.2, ECO 1's), and
+# handoff-views reads the results in HANDOFF_RESULTS as they stand
+# (6_final.odb, .spef, .gds and .v), so that another run's database can be
+# handed off. Release 1.1's views: HANDOFF_RESULTS=$(ECO_RESULTS),
+# HANDOFF_CONFIG=signoff/nutmeg_fre.toml and that level's sign-off report.
 HANDOFF ?= $(NUTMEG_ROOT)/build/handoff
-HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_RESULTS ?= $(ECO1_RESULTS)
 HANDOFF_WORK ?= $(FLOW_WORK)/handoff
-HANDOFF_SIGNOFF ?= $(NUTMEG_ROOT)/build/signoff/nutmeg_fre/report.json
+HANDOFF_CONFIG ?= $(NUTMEG_ROOT)/signoff/nutmeg_fre_eco1.toml
+HANDOFF_SIGNOFF ?= $(NUTMEG_ROOT)/build/signoff/nutmeg_fre_eco1/report.json
 
 HANDOFF_VIEWS = nutmeg_fre.gds nutmeg_fre.lef nutmeg_fre.v \
 	nutmeg_fre_slow.lib nutmeg_fre_fast.lib nutmeg_fre_slow_early.lib nutmeg_fre_fast_early.lib \
@@ -21,8 +24,8 @@ HANDOFF_TOP = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) HAND
 	$(STA) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/handoff_top.tcl
 
 .PHONY: handoff handoff-views
-handoff: flow-final
-	$(MAKE) handoff-views HANDOFF_RESULTS=$(ECO_RESULTS)
+handoff: flow-final eco1
+	$(MAKE) handoff-views HANDOFF_RESULTS=$(ECO1_RESULTS)
 
 # The platform has one set of extraction rules, so the slow and the fast
 # SPEF are the same extraction of the routed block.
@@ -54,7 +57,7 @@ handoff-views:
 # cases take the flat figures that handoff-check left in HANDOFF_WORK.
 HANDOFF_CHECK_ENV = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl OPENROAD=$(OPENROAD)
 HANDOFF_CHECK_ARGS = --database $(HANDOFF_RESULTS)/6_final.odb --spef $(HANDOFF_RESULTS)/6_final.spef \
-	--config $(NUTMEG_ROOT)/signoff/nutmeg_fre.toml --signoff $(HANDOFF_SIGNOFF)
+	--config $(HANDOFF_CONFIG) --signoff $(HANDOFF_SIGNOFF)
 
 .PHONY: handoff-check handoff-check-bad
 handoff-check:

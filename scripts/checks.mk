@@ -9,6 +9,8 @@ CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_DB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_WORK ?= $(CHECKS_ROOT)/build/checks
+CHECK_RTL ?= $(CHECKS_ROOT)/rtl
+POWER_SOURCES ?= $(CHECKS_ROOT)
 
 CHECK_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_CELL_LIBS = $(sort $(wildcard $(foreach vt,RVT LVT SLVT,$(CHECK_LIBRARY)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
@@ -56,7 +58,7 @@ check-scan-bad: $(CHECK_CELLS)
 # four-state RTL run, no unknown control output after reset
 .PHONY: check-four-state check-four-state-bad
 check-four-state:
-	$(CHECKS_ROOT)/scripts/four_state.sh $(CHECKS_ROOT)/rtl $(CHECK_WORK)/four_state
+	$(CHECKS_ROOT)/scripts/four_state.sh $(CHECK_RTL) $(CHECK_WORK)/four_state
 
 check-four-state-bad:
 	@rm -rf $(CHECK_WORK)/four_state_bad && mkdir -p $(CHECK_WORK)/four_state_bad
@@ -90,7 +92,7 @@ check-power: check-power-sim
 	exit $$status
 
 check-power-sim: $(CHECK_CELLS)
-	$(PYTHON) $(CHECKS_ROOT)/scripts/power_sim.py $(CHECK_DB) $(CHECK_CELLS) $(POWER_WORK)
+	POWER_SOURCES=$(POWER_SOURCES) $(PYTHON) $(CHECKS_ROOT)/scripts/power_sim.py $(CHECK_DB) $(CHECK_CELLS) $(POWER_WORK)
 
 # bad idle windows and bad quarter windows, made from the activity of the last check-power
 POWER_BAD = $(CHECK_WORK)/power_bad

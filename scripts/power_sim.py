@@ -20,6 +20,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+SOURCES = Path(os.environ.get("POWER_SOURCES", ROOT)).resolve()
 WINDOWS = ["workload", "idle", "quarter"]
 SCOPE = ["power_dump", "bench", "dut"]
 BENCH = ["model/nutmeg_fre_model.sv", "tb/nutmeg_fre_tb.sv"]
@@ -133,15 +134,15 @@ def main():
         print(__doc__)
         sys.exit(2)
     database, models, work = Path(sys.argv[1]), Path(sys.argv[2]).resolve(), Path(sys.argv[3]).resolve()
-    for path in [database, models, *(ROOT / file for file in BENCH)]:
+    for path in [database, models, *(SOURCES / file for file in BENCH)]:
         if not path.is_file():
             fail(f"missing file {path}")
     for tool in ("verilator", "openroad"):
         if shutil.which(tool) is None:
             fail(f"missing tool {tool}")
     work.mkdir(parents=True, exist_ok=True)
-    macros = sorted(glob.glob(str(ROOT / "rtl/macros/*.v")))
-    rtl = sorted(glob.glob(str(ROOT / "rtl/*.v")))
+    macros = sorted(glob.glob(str(SOURCES / "rtl/macros/*.v")))
+    rtl = sorted(glob.glob(str(SOURCES / "rtl/*.v")))
 
     # The power report reads this copy of the database, so that a flow run in
     # between cannot change the instances that the VCD names by id.
@@ -157,7 +158,7 @@ def main():
 
     # windows from the RTL
     run(VERILATOR + ["--Mdir", str(work / "rtl"), "--top-module", "nutmeg_fre_tb", "-o", "bench",
-                     str(models), *macros, *rtl, *BENCH], work / "rtl_build.log", 1800)
+                     str(models), *macros, *rtl, *(str(SOURCES / file) for file in BENCH)], work / "rtl_build.log", 1800)
     bounds = {}
     for window in WINDOWS:
         log = work / f"rtl_{window}.log"
@@ -171,7 +172,7 @@ def main():
 
     # gate level
     run(VERILATOR + ["--trace", "--trace-underscore", "--Mdir", str(work / "gate"), "--top-module", "power_dump", "-o", "bench",
-                     str(models), *macros, str(netlist), *BENCH,
+                     str(models), *macros, str(netlist), *(str(SOURCES / file) for file in BENCH),
                      str(ROOT / "scripts/power_dump.sv")], work / "gate_build.log", 7200)
     listing = ["database design.odb"]
     for window in WINDOWS:
