@@ -461,8 +461,9 @@ with bit 4 set:
   state: stopped, running and stopping.
 * The pair changes at the edge at which the write's commands take effect:
   the command's slot ``s``, which is the start's or the stop's slot when the
-  write carries a start or a stop. Like those, it follows the ring handshake
-  and is a few ``clk`` cycles after the frame's last word.
+  write carries a start or a stop. Like those, it follows the ring handshake.
+  At the specified clocks it comes 26 to 28 ``clk`` edges after the
+  ``ring_clk`` edge that ends the frame.
 * Thresholds are read only at the trigger compare, in the cycle before the
   trigger registers: the score of slot ``t`` is compared in the cycle after
   edge ``t + LATENCY - 1``. The new pair therefore judges the scores of every
@@ -473,7 +474,9 @@ with bit 4 set:
 * A ``CONTROL`` write that is refused for its other bits (start with stop,
   or clear while the engine is running or stopping) loads nothing.
 * A core reset restores 0x7FFF and 0x8000. When a load and the core reset
-  act in the same cycle, the reset wins.
+  act in the same cycle, the reset wins. A core reset also clears the
+  staging registers, so after one the host writes ``STAGE0`` and ``STAGE1``
+  again before a load.
 * Unchanged: direct writes of ``UPPER`` and ``LOWER`` stay stopped only,
   ``STAGE0`` to ``STAGE11`` stay writable in every state, and the pair's
   order is not checked (``LOWER`` above ``UPPER`` is accepted, as with direct
@@ -636,37 +639,41 @@ release 1.2's bench.
    * - load alone, running, ticks in flight
      - scores of slots from ``s - LATENCY + 1`` on are judged by the new pair,
        earlier ones by the old; the engine keeps running
-     - ``thresholds``
+     - ``ring,thresholds``
    * - load alone, stopped
      - the pair changes; the first scores after the next start use it
-     - ``thresholds``
+     - ``ring,thresholds``
    * - load with start
      - the pair changes at the start's slot; every score of the run uses it
-     - ``thresholds``
+     - ``ring,thresholds``
    * - load with stop, ticks in flight
      - the pair changes at the stop's slot; ticks in flight from slots
        ``s - LATENCY + 1`` to ``s - 1`` are judged by the new pair, earlier
        ones by the old
-     - ``thresholds``
+     - ``ring,thresholds``
    * - load with full pass, running
      - both take effect at slot ``s``
-     - ``thresholds``
+     - ``ring,thresholds``
    * - load in a refused ``CONTROL`` write (start with stop, or clear while
        running)
      - nothing loaded, thresholds unchanged
-     - ``thresholds``
+     - ``ring,thresholds``
    * - load whose effect edge meets the cycle of a core reset
      - the reset wins: 0x7FFF and 0x8000; the access is executed before the
        reset or not at all
-     - ``thresholds``
-   * - load framed in the first cycles after a core reset
+     - ``ring,thresholds``
+   * - load framed just before or during a core reset, its request reaching
+       the core in the first cycle after the reset or later within 31
+       ``clk`` cycles
      - refused, as every request in the 31 ``clk`` cycles after the reset;
-       nothing loaded
-     - ``thresholds``
+       nothing loaded. A load framed after the reset arrives later and is
+       executed, and loads the cleared ``STAGE0`` and ``STAGE1`` (0) unless
+       they were written again
+     - ``ring,thresholds``
    * - load during a ring reset
      - executed at most once, both thresholds or neither; an answer that the
        ring reset discards leaves the frame without a reply
-     - ``thresholds``
+     - ``ring,thresholds``
    * - load while stopping
      - accepted; the pair changes at slot ``s``
      - none, not reachable through the ring (see Engine states)

@@ -13,7 +13,7 @@ import sys
 
 # released plusargs entry -> the patched bench's entry; the ECO's own cases
 # run inside existing runs, so the number of runs stays at twelve
-PLUSARGS = {}
+PLUSARGS = {"+test=ring": "+test=ring,thresholds"}
 
 
 def moved(path, src):

@@ -44,6 +44,7 @@ eco1-synth: $(ECO1_SYNTH_RESULTS)/1_2_yosys.v
 ECO1_RESULTS = $(FLOW_WORK)/results/asap7/nutmeg_fre/eco1
 ECO1_OBJECTS = $(FLOW_WORK)/objects/asap7/nutmeg_fre/eco1
 ECO1_HOLD_MARGIN ?= 5
+ECO1_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
 ECO1_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(NUTMEG_FLOW)/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco1 \
@@ -69,7 +70,7 @@ $(ECO1_RESULTS)/eco1_patch_cells.tcl: $(ECO1_RESULTS)/eco1_start.odb $(ECO1_SYNT
 $(ECO1_RESULTS)/5_9_eco1.odb: $(ECO1_RESULTS)/eco1_patch_cells.tcl $(ECO1_ROOT)/eco/eco1_patch.tcl $(ECO_SCRIPTS)
 	rm -f $@
 	$(ECO1_ORFS) run RUN_SCRIPT=$(ECO1_ROOT)/eco/eco1_patch.tcl RUN_LOG_NAME_STEM=5_4_eco1 \
-		ECO_IN=eco1_start ECO_OUT=5_9_eco1 ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN)
+		ECO_IN=eco1_start ECO_OUT=5_9_eco1 ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_HOLD_CELL=$(ECO1_HOLD_CELL)
 	test -s $@
 
 $(ECO1_RESULTS)/vt.swaps: $(ECO1_RESULTS)/5_9_eco1.odb $(NUTMEG_FLOW)/eco_vt.tcl $(NUTMEG_FLOW)/eco_load.tcl
@@ -91,3 +92,15 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb $(NUTMEG_FLOW)/def_wir
 
 .PHONY: eco1
 eco1: $(ECO1_RESULTS)/6_final.gds
+
+# the whole layout and the patch's region, with the cells that the released
+# layout lacks in red
+.PHONY: eco1-image
+eco1-image:
+	IMAGE_DB=$(ECO1_RESULTS)/6_final.odb IMAGE_RELEASED=$(ECO1_RESULTS)/eco1_start_cells.txt \
+		IMAGE_BOXES=$(ECO1_WORK)/eco1_final.boxes \
+		$(OPENROAD) -exit -no_init -threads 1 $(ECO1_ROOT)/eco/eco1_image.tcl
+	$(KLAYOUT) -zz -r $(ECO1_ROOT)/eco/eco1_image.py -rd boxes=$(ECO1_WORK)/eco1_final.boxes \
+		-rd image=$(ECO1_WORK)/eco1_final.png -rd region=$(ECO1_WORK)/eco1_region.png
+
+include $(ECO1_ROOT)/eco/bench_bad.mk

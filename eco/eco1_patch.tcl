@@ -324,23 +324,58 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "placed"} {
 # Repair inserts cells and swaps threshold-voltage flavours of one footprint
 # only: a resized cell of another width would move its neighbours. The
 # parasitics are read again before each step, since repair_design leaves
-# placement estimates on every net: after it, the hold repair of a trial saw
-# one endpoint under its margin where 41 were (the new selects read -19.8 ps,
-# because the settings gate's branch is 72 ps later than the staging one's).
+# placement estimates on every net.
 set repair_args [list -match_cell_footprint -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose]
 repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint -verbose
 eco1_parasitics "slew repaired"
 repair_timing -setup -setup_margin 0 {*}$repair_args
 eco1_parasitics "setup repaired"
-repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN) -setup_margin 5 {*}$repair_args
-foreach inst [$block getInsts] {
-    if {![dict exists $cells [$inst getName]] && [lsearch -exact $::eco1_added $inst] < 0} {
-        lappend ::eco1_added $inst
+
+# Hold is mended by hold buffers in front of each failing endpoint, a round
+# at a time against the released extraction. The new selects read -19.8 ps,
+# since the settings gate's branch reaches its flops 72 ps after the staging
+# branch reaches STAGE0 and STAGE1. repair_timing -hold passed them after
+# three changes, and the same paths read -4.6 ps again once the parasitics
+# were read back (trial on the placed patch).
+set hold_cell [lindex [get_lib_cells $::env(ECO1_HOLD_CELL)] 0]
+set hold_count 0
+for {set round 1} {$round <= 6} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $::env(ECO1_HOLD_MARGIN)] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        # a hold buffer costs about 25 ps of setup at SS
+        if {[get_property $pin slack_max] < 40} {
+            utl::warn FLW 957 "[get_full_name $pin]: hold [get_property $path slack] ps, setup [get_property $pin slack_max] ps, left alone"
+            continue
+        }
+        lappend endpoints [get_full_name $pin]
     }
+    utl::info FLW 955 "hold round $round: [llength $endpoints] endpoints under $::env(ECO1_HOLD_MARGIN) ps"
+    if {[llength $endpoints] == 0} {
+        break
+    }
+    foreach name [lsort -unique $endpoints] {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco1_hold_$hold_count -net_name eco1_hold_net_$hold_count
+        incr hold_count
+    }
+    eco1_legalise "hold round $round"
+    eco1_parasitics "hold round $round"
 }
-eco1_legalise "repair"
+utl::info FLW 956 "$hold_count hold buffers inserted"
 check_placement -verbose
-eco1_parasitics "repaired"
+eco1_report "repaired"
+orfs_write_db $results/eco1_repaired.odb
 if {[info exists ::env(ECO_TRIAL)]} {
     exit
 }
