@@ -14,12 +14,16 @@ ECO1_PATCHES = $(ECO1_ROOT)/eco/nutmeg_control.patch $(wildcard $(ECO1_ROOT)/eco
 ECO1_BASE_SOURCES = $(sort $(wildcard $(ECO1_ROOT)/rtl/*.v $(ECO1_ROOT)/rtl/macros/*.v)) \
 	$(ECO1_ROOT)/model/nutmeg_fre_model.sv $(ECO1_ROOT)/tb/nutmeg_fre_tb.sv $(ECO1_ROOT)/design.json
 
-# the patched copy: rtl/, model/, tb/ and its design.json
+# the patched copy: rtl/, model/, tb/ and its design.json. Files whose
+# content is unchanged keep their dates, so that a new bench patch does not
+# synthesise the RTL again.
 $(ECO1_SRC)/.patched: $(ECO1_PATCHES) $(ECO1_BASE_SOURCES) $(ECO1_ROOT)/eco/design_json.py
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_ROOT)/rtl $(ECO1_ROOT)/model $(ECO1_ROOT)/tb $(ECO1_SRC)/
-	set -e; for patch in $(ECO1_PATCHES); do patch --no-backup-if-mismatch -p1 -d $(ECO1_SRC) < $$patch; done
+	rm -rf $(ECO1_WORK)/src.new
+	mkdir -p $(ECO1_WORK)/src.new $(ECO1_SRC)
+	cp -r $(ECO1_ROOT)/rtl $(ECO1_ROOT)/model $(ECO1_ROOT)/tb $(ECO1_WORK)/src.new/
+	set -e; for patch in $(ECO1_PATCHES); do patch --no-backup-if-mismatch -p1 -d $(ECO1_WORK)/src.new < $$patch; done
+	rsync -rc --delete --exclude .patched $(ECO1_WORK)/src.new/ $(ECO1_SRC)/
+	rm -rf $(ECO1_WORK)/src.new
 	python3 $(ECO1_ROOT)/eco/design_json.py $(ECO1_ROOT)/design.json build/eco1/src $(ECO1_WORK)/design.json
 	touch $@
 
