@@ -14,15 +14,15 @@ SIGNOFF_OUT = build/signoff
 .PHONY: help test function early signoff signoff-run own-checks
 help:
 	@echo "make test      the CI suite: lock, design, bench, mutants and coverage, the flow through placement, --early and the floorplan check"
-	@echo "make signoff   rebuild to GDS and run the whole sign-off and the project's own checks"
+	@echo "make signoff   rebuild to GDS, ECO 1 included, and sign off both levels with the project's own checks"
 	@echo "make handoff   GDS, abstract, SS and FF timing views, netlist, SPEF, SDC and pin orders in build/handoff"
 
 # ci suite
-# The function checks and the flow through placement share no files, so
-# they run side by side; the floorplan checks and --early need the placement.
+# The function checks of both levels (the released block and ECO 1) and the
+# flow through placement share no files, so they run side by side; the floorplan checks and --early need the placement.
 .PHONY: test-flow
 test:
-	$(MAKE) -j 2 function test-flow
+	$(MAKE) -j 3 function function-eco1 test-flow
 
 # The suite places in a variant of its own, ci, without timing-driven global
 # placement: the timing-driven placer's repair calls took 13 of the suite's

@@ -197,7 +197,7 @@
        fail("the idle window was not idle");
      read_expect(ADDR_TICK_COUNT, 40);
      engine_stop();
-@@ -2583,12 +2651,343 @@
+@@ -2583,12 +2651,359 @@
      end
    endtask
  
@@ -494,6 +494,22 @@
 +    end
 +    $display("thresholds: 49 loads against a core reset, %0d answered as executed", loaded);
 +
++    // a core reset of the least length after a write or read of UPPER or LOWER,
++    // whose address and data the ring bridge still holds: the reset restores both.
++    for (int last = 0; last < 4; last++) begin
++      int address;
++      address = last % 2 == 0 ? ADDR_UPPER : ADDR_LOWER;
++      write_register(last % 2 == 0 ? ADDR_LOWER : ADDR_UPPER, 'h0321 + last);
++      write_register(address, 'h0321 + last);
++      if (last >= 2)
++        read_expect(address, 'h0321 + last);
++      ring_drain();
++      core_reset(4);
++      clk_idle(40);
++      ring_idle(FRAME_SPACING + 2);
++      read_thresholds('h7FFF, -'h8000);
++    end
++
 +    // A ring reset at each word of a load's frame and through its handshake. The
 +    // load acts once or not at all, so both thresholds read old or both new.
 +    loaded = 0;
@@ -542,7 +558,7 @@
        @(negedge clk);
        waited++;
      end
-@@ -2596,8 +2995,9 @@
+@@ -2596,8 +3011,9 @@
      clk_idle(LATENCY + 4);
      if (window_open)
        fail("a command is still pending at the end of the run");
@@ -554,7 +570,7 @@
      run_finished = 1'b1;
      $display("run %s: %0d tick triggers, %0d sweep triggers, %0d clk cycles", test_name, tick_triggers,
               sweep_triggers, cycle);
-@@ -2625,107 +3025,133 @@
+@@ -2625,107 +3041,133 @@
  
      unit_checks();
      power_up();
