@@ -76,7 +76,7 @@ and ``LOWER``. The bench's own lines for one run of the patched RTL:
    thresholds: 12 loads with stop
    thresholds: 49 loads against a core reset, 0 answered as executed
    thresholds: 14 loads against a ring reset, 9 executed
-   run ring,thresholds: 20010 tick triggers, 112 sweep triggers, 355284 clk cycles
+   run ring,thresholds: 20010 tick triggers, 112 sweep triggers, 359960 clk cycles
    BENCH PASS
 
 Every core reset in that sweep also cut the handshake short, so each frame
@@ -138,7 +138,7 @@ RTL.
      - 23.96
 
 The other runs differ only by the load on the machine. ``ring,thresholds``
-simulates 334 us against 136 us for ``ring``. ``signoff run`` of the ECO's
+simulates 339 us against 136 us for ``ring``. ``signoff run`` of the ECO's
 configuration with ``--only lock,design,bench`` passed all twelve runs,
 with ``ring,thresholds`` taking 3.6 s.
 
@@ -170,6 +170,13 @@ the line that its patch names:
    * - ``refused_load``
      - a refused ``CONTROL`` write still loads
      - ``register 0x0003: got 1536 (0x600), expected 1024 (0x400)``
+
+After the core-reset sweep, four core resets of the least length follow a
+write or read of ``UPPER`` or ``LOWER``, whose address and data the ring
+bridge keeps, and both must read 0x7FFF and 0x8000 again. The copy
+``upper_write_apply`` (``upper_write`` without ``apply_setting``, which
+survived the mutation check) fails there with ``register 0x0003: got 801
+(0x321), expected 32767 (0x7fff)``.
 
 A copy in which a load wins over the core reset was tried and passed the
 bench. ``apply_control`` is cleared by the reset, so the load and the reset
