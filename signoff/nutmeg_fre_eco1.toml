@@ -20,25 +20,44 @@ synth = "$synth/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# Only the patch may differ from the released layout. Fillers under the new
-# cells and the gates that the patch left without loads are the removed
-# cells; both lists are written by the ECO (eco1_fillers_removed.txt,
-# eco1_swept.txt).
+# Only the patch may differ from the released layout. The removed cells are
+# the 69 gates of the released cones that the patch left without loads
+# (listed by the ECO in eco1_swept.txt). The fillers removed under the new
+# cells (eco1_fillers_removed.txt) are not listed: the frozen check does not
+# count fillers, and a name that matches no change fails it.
 [frozen]
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "ECO1_SWEPT"]
-reason = "fillers under the patch's cells are removed and the rows filled again; the released cone gates that the patch leaves without loads are swept"
+except = [
+    "_056357_", "_056365_", "_056369_", "_056373_", "_056377_", "_056382_",
+    "_056386_", "_056390_", "_056394_", "_056398_", "_056401_", "_056402_",
+    "_056406_", "_056410_", "_056414_", "_056419_", "_056424_", "_056425_",
+    "_056426_", "_056429_", "_056430_", "_056433_", "_056434_", "_056435_",
+    "_056436_", "_056437_", "_056438_", "_056439_", "_056440_", "_056441_",
+    "_056442_", "_056443_", "_056444_", "_056445_", "_056446_", "_056447_",
+    "_056448_", "_056449_", "_056451_", "_056452_", "_056454_", "_056455_",
+    "_056456_", "_056458_", "_056459_", "_056460_", "_056461_", "_056462_",
+    "_056463_", "_056464_", "_056465_", "_056466_", "_056467_", "_056468_",
+    "_056469_", "_056470_", "_056471_", "_056472_", "_056473_", "_056474_",
+    "_056475_", "_056476_", "_056477_", "_104254_", "_104255_", "_104256_",
+    "_105165_", "hold9248", "place5053",
+]
+reason = "the released cone gates that the patch leaves without loads are swept; fillers under the new cells are removed and the rows filled again"
 
-# the patch's own bounds: the copied cones and their repair, no moved cell,
-# and the nets of a trial's incremental route
+# The patch's own bounds. The plan estimated 60 to 100 cells; the copied
+# cones are 145 cells (ABC maps each threshold bit's select as three or four
+# cells), repair adds 11 slew buffers and 43 hold buffers (the settings
+# gate's branch is 72 ps later than the staging branch), 199 in all before
+# routing (pre-route check of the repaired database), and the bound leaves
+# room for the router's antenna diodes. The removed cells are the 69 swept
+# gates: the frozen check does not count fillers.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 220
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 69
 
 [[goal]]
 figure = "cells_moved"

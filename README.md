@@ -66,11 +66,14 @@ KLayout, as installed.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command, run by CI: the function checks beside the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) in a variant of its own, `ci`, whose global placement is not timing-driven, each of those stopping checks on a bad input, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
+| `make test` | the test command, run by CI: the function checks of both levels (the released block and ECO 1's patched copy) beside the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) in a variant of its own, `ci`, whose global placement is not timing-driven, each of those stopping checks on a bad input, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
 | `make function` | the lock, design, bench, mutants and coverage checks alone |
 | `make flow-place`, `make flow-final` | the flow through placement, or to GDS |
-| `make signoff` | rebuilds to GDS, then runs the whole `signoff run` and the project's own checks |
-| `make handoff` | builds the released layout, then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models (a late library for max analysis and an early one for min, with the derates and the top's driver delays), netlist, SS and FF SPEF, stand-alone func and shift SDC, pin orders |
+| `make signoff` | rebuilds to GDS, ECO 1 included, then runs the whole `signoff run` of both levels (`nutmeg_fre` and `nutmeg_fre_eco1`) and the project's own checks on both netlists, side by side; stopped, it resumes from the same build folder |
+| `make eco1` | ECO 1 on release 1.1's routed database: patches a copy of the RTL, model and bench (eco/), synthesises the patched RTL with the frozen settings, copies the changed registers' cones into the database, places them among locked cells, repairs by insertion and same-footprint swaps, routes incrementally, then threshold-voltage swaps, GDS |
+| `make function-eco1`, `make eco1-bench-bad` | the function checks of the ECO's configuration, and the patched bench against six broken copies of the patched RTL |
+| `make eco1-image`, `make worst-paths` | the ECO's layout picture with its region, and excerpts of a sign-off's worst paths (`make worst-paths-bad` feeds it broken reports) |
+| `make handoff` | builds the released layout (release 1.2, ECO 1's), then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models (a late library for max analysis and an early one for min, with the derates and the top's driver delays), netlist, SS and FF SPEF, stand-alone func and shift SDC, pin orders |
 | `make handoff-views`, `make handoff-check` | the views of an existing run (HANDOFF_RESULTS), and their read-back as an integrator would (LEF size and pin order, the models' ports and arcs in OpenSTA, port timing from the models against the sign-off's figures); `make handoff-check-bad` feeds each read-back check a broken view |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make flow-image`, `make flow-timing`, `make flow-clock` | the layout picture, the worst paths and the clock tree report of a stage |
