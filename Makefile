@@ -42,18 +42,19 @@ early: flow-place
 # full sign-off of both levels, the released block and ECO 1
 # The two sign-off runs and both sets of own checks all run side by side,
 # whatever fails first, and the target fails if any of them did. Each run
-# takes SIGNOFF_JOBS cores.
+# takes SIGNOFF_JOBS cores; SIGNOFF_FLAGS=--release holds both to the
+# release bars.
 .PHONY: signoff-run-eco1 own-checks-eco1 function-eco1
 signoff: flow-final eco1 eco1-src
 	$(MAKE) -k -j 4 signoff-run signoff-run-eco1 own-checks own-checks-eco1
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nutmeg_fre
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nutmeg_fre
 
 SIGNOFF_ECO1_CONFIG = signoff/nutmeg_fre_eco1.toml
 
 signoff-run-eco1:
-	$(SIGNOFF) run $(SIGNOFF_ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nutmeg_fre_eco1
+	$(SIGNOFF) run $(SIGNOFF_ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nutmeg_fre_eco1
 
 own-checks-eco1:
 	$(MAKE) -k checks CHECK_RESULTS=$(ECO1_RESULTS) CHECK_WORK=$(CURDIR)/build/checks_eco1 \
