@@ -438,46 +438,25 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
 
-# fillers back under their own names where the new cells left room, then the
-# gaps that remain
-set taken {}
-foreach inst [$block getInsts] {
-    if {![dict exists $cells [$inst getName]]} {
-        set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
-set restored 0
+orfs_write_db $results/eco1_routed.odb
+
+# The flow's filler placement fills the rows as it did for release 1.1, and
+# the released fillers that it no longer places are those under the new
+# cells. A first attempt put the released fillers back by name and then
+# called filler_placement, which placed a second filler on every one of them.
+filler_placement $::env(FILL_CELLS)
 set dropped {}
 foreach filler $fillers {
     lassign $filler name master x y orient
-    set cell [[ord::get_db] findMaster $master]
-    set width [$cell getWidth]
-    set free 1
-    if {[dict exists $taken $y]} {
-        foreach span [dict get $taken $y] {
-            lassign $span low high
-            if {$x < $high && $x + $width > $low} {
-                set free 0
-                break
-            }
-        }
-    }
-    if {!$free} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [eco1_cell_state $inst] ne [list $master $x $y $orient]} {
         lappend dropped $name
-        continue
     }
-    set inst [odb::dbInst_create $block $cell $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
 }
 set listing [open $results/eco1_fillers_removed.txt w]
 puts $listing [join [lsort $dropped] "\n"]
 close $listing
-utl::info FLW 954 "$restored fillers restored, [llength $dropped] removed under new cells"
-filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
+utl::info FLW 954 "[expr {[llength $fillers] - [llength $dropped]}] released fillers placed again, [llength $dropped] gone under new cells"
 global_connect
 check_placement -verbose
 

@@ -1,0 +1,86 @@
+ECO 1 on release 1.1's routed database
+======================================
+
+ECO 1 (``CONTROL`` bit 4 loads ``STAGE0`` and ``STAGE1`` into ``UPPER`` and
+``LOWER``) went into run 14's routed database, the layout of release 1.1,
+with ``make eco1 FLOW_THREADS=8`` in run 14's checkout brought forward
+(variant eco1, stage log 5_4_eco1.log). This record covers that run
+(run 15) and the trials before it.
+
+Patch
+-----
+
+The patched RTL was synthesised with the frozen settings (variant
+eco1_synth). eco/cone_patch.py keys every net of both syntheses by its
+structure down to registers, ports and macros, and copied the D cones of
+``u_control.upper_q``, ``u_control.lower_q`` and
+``u_control.setting_enable`` only down to the nets whose key the released
+synthesis has, driven by a cell that the database still holds:
+
+.. code-block:: text
+
+   cone_patch: 33 registers matched, 33 register inputs changed, 145 cells to create
+   [INFO FLW-0947] 145 cells added, 33 register inputs moved
+   [INFO FLW-0948] 69 dead gates swept
+
+The 145 cells are the load decode (``apply_control`` and the data word's bit
+4), the enable register's new term, and three or four cells a threshold
+bit for the select of ``STAGE0``/``STAGE1`` against the ring data under
+reset. The plan had estimated 60 to 100 cells. The 69 swept gates are the
+released selects of the 32 threshold flops with their buffers, among them
+one hold buffer (hold9248) and one placement buffer (place5053).
+
+A check of the repaired database before routing (``signoff run --only
+equiv,frozen`` with the database as the final one) passed equiv against the
+patched synthesis, and frozen counted 199 cells added, 69 removed (the swept
+gates) and none moved or resized. The frozen check does not count fillers.
+
+Placement and repair
+--------------------
+
+All 74,056 fillers were taken out, the new cells placed at the mean of the
+cells that they connect and legalised with the 57,925 released cells
+locked. The paths through the patch at placement, at SS in func:
+
+.. code-block:: text
+
+   [INFO FLW-0940] release 1.1: setup 12.8 ps, hold 4.9 ps, worst slew slack 2.0 ps, 0 slew misses
+   [INFO FLW-0940] patch placed, 360 nets estimated: setup 14.2 ps, hold -19.8 ps, worst slew slack 2.0 ps, 0 slew misses
+   Startpoint: u_bridge.captured[29]$_DFFE_PP_   Endpoint: u_control.lower_q[8]$_SDFFE_PP0P_   243.4 slack (MET)
+   Startpoint: u_control.staging_q[4]$_SDFFE_PP0P_   Endpoint: u_control.upper_q[4]$_SDFFE_PP1P_   -19.8 slack (VIOLATED)
+
+The load decode and the selects take the decode of the ring access, and
+the worst setup path through them keeps 243 ps. The block's worst setup
+path (``u_bridge.captured[1]`` to ``u_control.staging_q[0]``) read 14.2 ps
+against 12.8 ps before, since the swept selects had loaded the access
+decode's nets. Hold failed on the new paths from ``STAGE0`` and ``STAGE1``:
+the settings gate's branch reaches the threshold flops 72 ps after the
+staging gate's branch reaches the staging flops.
+
+Slew repair inserted 11 buffers in 6 nets (the SS slew slack went from
+2.0 ps to 18.3 ps), and setup needed nothing. In a trial,
+``repair_timing -hold`` passed the 41 failing endpoints after three changes,
+and the same paths read -4.6 ps again once the released parasitics were
+read back. The stage therefore puts a hold buffer (HB4xp67, the kind that
+release 1.1's own hold repair used) in front of each endpoint under 5 ps, a
+round at a time, with the parasitics read back between rounds:
+
+.. code-block:: text
+
+   [INFO FLW-0955] hold round 1: 41 endpoints under 5 ps
+   [INFO FLW-0940] hold round 1, 427 nets estimated: setup 14.2 ps, hold -8.9 ps
+   [INFO FLW-0955] hold round 2: 2 endpoints under 5 ps
+   [INFO FLW-0955] hold round 3: 0 endpoints under 5 ps
+   [INFO FLW-0956] 43 hold buffers inserted
+   [INFO FLW-0940] repaired: setup 14.2 ps, hold 5.1 ps, worst slew slack 18.3 ps, 0 slew misses
+
+Routing
+-------
+
+The wires of the 431 nets whose pins changed were destroyed (232 had
+wires), and the incremental global route and detailed route followed.
+
+.. code-block:: text
+
+   [INFO FLW-0951] 431 nets changed, 232 of them had wires
+   [INFO DRT-0199]   Number of violations = 2947.

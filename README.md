@@ -27,6 +27,17 @@ commit 2078de6, `make handoff` rebuilt no flow stage and built every view,
 every broken view, and `make signoff` passed again on the same results
 (runs/handoff_release11.rst).
 
+Release 1.2 is ECO 1, thresholds loaded while running: ``CONTROL`` bit 4
+copies ``STAGE0`` into ``UPPER`` and ``STAGE1`` into ``LOWER`` at one edge,
+in every engine state (doc/interface.rst, Loading thresholds; the
+specification's ECO 1 section). Release 1.1's RTL, constraints and flow
+scripts are unchanged, so `make` still rebuilds run 14's layout. The ECO's
+RTL, model and bench changes are patches in eco/, applied to a copy in
+build/eco1/src, and `make eco1` makes the change on release 1.1's routed
+database (runs/eco1_run.rst). Its sign-off configuration is
+signoff/nutmeg_fre_eco1.toml, with the block's limits, a frozen table and
+the patch's own bounds. RELEASE12_STATE
+
 ## Targets and results
 
 Measured on the commit named in each row's run record under runs/. Bench
