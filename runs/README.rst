@@ -175,6 +175,17 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - 57,994
      - 7,699.1
      - run14_rebuild.rst
+   * - 15
+     - 6
+     - ECO 1 on run 14's routed database (``make eco1`` at 8 threads): patch, repair and incremental route of 431 nets ended clean; stopped at the filler check before writing its database
+     - +14.2 estimated after repair (changed nets estimated, the rest as extracted in run 14)
+     - 0
+     - -19.8 at the patch's placement; +5.1 after 43 hold buffers (estimated)
+     - not read
+     - 0 in routing (pass 6), not signed off
+     - 199 added, 69 removed (pre-route check)
+     - not read
+     - eco1_run.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement
@@ -192,4 +203,7 @@ the top's driver delays, on run 13's and run 14's views), handoff_run14.rst
 (release 1.0's views read back), handoff_release11.rst (``make handoff``
 and its read-back for release 1.1, and ``make signoff`` again, on run 14's
 layout), hold_clock_drive.rst (hold at FF under other clock drivers, on
-release 1.1's views).
+release 1.1's views), eco1_run.rst (ECO 1 on
+release 1.1's routed database), eco1_bench.rst (ECO 1's bench cases and
+its broken copies), worst_paths_release11.rst (release 1.1's worst setup
+and hold paths, generated from its sign-off reports).

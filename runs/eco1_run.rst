@@ -2,10 +2,13 @@ ECO 1 on release 1.1's routed database
 ======================================
 
 ECO 1 (``CONTROL`` bit 4 loads ``STAGE0`` and ``STAGE1`` into ``UPPER`` and
-``LOWER``) went into run 14's routed database, the layout of release 1.1,
-with ``make eco1 FLOW_THREADS=8`` in run 14's checkout brought forward
-(variant eco1, stage log 5_4_eco1.log). This record covers that run
-(run 15) and the trials before it.
+``LOWER``) goes into run 14's routed database, the layout of release 1.1, by
+``make eco1`` (variant eco1, stage log 5_4_eco1.log). Run 15 was
+``make eco1 FLOW_THREADS=8`` in run 14's checkout brought forward to commit
+6ce2f72. It routed clean and then stopped before writing its database
+(below). Run 16 is the same stage at FLOW_THREADS=14 after the fix, started
+from commit 53d2bef's scripts. This record covers run 15 and the trials
+before it.
 
 Patch
 -----
@@ -52,8 +55,8 @@ locked. The paths through the patch at placement, at SS in func:
 The load decode and the selects take the decode of the ring access, and
 the worst setup path through them keeps 243 ps. The block's worst setup
 path (``u_bridge.captured[1]`` to ``u_control.staging_q[0]``) read 14.2 ps
-against 12.8 ps before, since the swept selects had loaded the access
-decode's nets. Hold failed on the new paths from ``STAGE0`` and ``STAGE1``:
+against 12.8 ps before. The swept selects were loads of the access
+decode's nets, which is the likely cause; it was not analysed further. Hold failed on the new paths from ``STAGE0`` and ``STAGE1``:
 the settings gate's branch reaches the threshold flops 72 ps after the
 staging gate's branch reaches the staging flops.
 
@@ -78,9 +81,83 @@ Routing
 -------
 
 The wires of the 431 nets whose pins changed were destroyed (232 had
-wires), and the incremental global route and detailed route followed.
+wires, the rest were new), and the incremental global route and the
+detailed route followed at 8 threads. As on run 9's trial, each early pass
+of the detailed router covered the whole die. No pin went without access
+(no DRT-1231), so no further net was destroyed:
 
 .. code-block:: text
 
    [INFO FLW-0951] 431 nets changed, 232 of them had wires
-   [INFO DRT-0199]   Number of violations = 2947.
+   [INFO DRT-0199]   Number of violations = 2947.   (pass 0, 38 min)
+   [INFO DRT-0199]   Number of violations = 740.    (pass 1, 37 min)
+   [INFO DRT-0199]   Number of violations = 717.    (pass 2, 18 min)
+   [INFO DRT-0199]   Number of violations = 18.     (pass 3, 14 min)
+   [INFO DRT-0199]   Number of violations = 0.      (after three short passes)
+   [INFO DRT-0267] cpu time = 14:14:03, elapsed time = 01:52:50, memory = 22067.83 (MB), peak = 24390.02 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO FLW-0953] 431 nets rerouted
+
+After pass 2 the violations were spacing on M2 (431) and M1 (162, at the
+access vias of cell pins), end-of-line and keep-out rules on M2, 26 M2
+shorts and 16 V5 cut-spacing markers, all gone by pass 6. The route
+converged, so the whole-block reroute was not needed.
+
+The stage then stopped. It had put the released fillers back by name where
+no new cell stood and called filler_placement for the gaps, which placed a
+second filler on every released one:
+
+.. code-block:: text
+
+   [INFO FLW-0954] 73798 fillers restored, 258 removed under new cells
+    FILLER_9_3232 (DECAPx2_ASAP7_75t_R) overlaps ECO1_FILL_9_3232 (DECAPx2_ASAP7_75t_R)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+check_placement stops before the database is written, so the route was
+lost. The stage now saves the routed database (eco1_routed.odb) before it
+fills, and fills the rows with the flow's own filler_placement alone, which
+places the released fillers again where the rows are as they were, and
+lists the released fillers that it no longer places. The frozen check does
+not count fillers, so none of them is listed as removed in the ECO's
+sign-off configuration.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (run 15)
+     - setup at SS
+     - hold at FF
+     - SS slew slack
+     - time
+   * - release 1.1 (run 14's extraction)
+     - +12.8 ps
+     - +4.9 ps
+     - 2.0 ps
+     -
+   * - patch placed, changed nets estimated
+     - +14.2 ps
+     - -19.8 ps
+     - 2.0 ps
+     - 7 min to here, most of it reading the database and parasitics
+   * - slew repair (11 buffers)
+     - +14.2 ps
+     - -19.8 ps
+     - 18.3 ps
+     -
+   * - hold buffers (43)
+     - +14.2 ps
+     - +5.1 ps
+     - 18.3 ps
+     - 13 min for the repairs
+   * - detailed route, 431 nets
+     -
+     -
+     -
+     - 1 h 53 min at 8 threads
+
+The routed block was not extracted, since run 15 wrote no database. Slack
+after the route at SS and FF, the threshold-voltage stage, the GDS and the
+ECO's sign-off are run 16's, and are not in this record.

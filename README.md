@@ -36,7 +36,10 @@ RTL, model and bench changes are patches in eco/, applied to a copy in
 build/eco1/src, and `make eco1` makes the change on release 1.1's routed
 database (runs/eco1_run.rst). Its sign-off configuration is
 signoff/nutmeg_fre_eco1.toml, with the block's limits, a frozen table and
-the patch's own bounds. RELEASE12_STATE
+the patch's own bounds. Release 1.2 is not built and not signed off yet:
+the ECO's first full run (run 15) routed the patch clean and then stopped
+at its filler check before writing the database, and the rerun of the
+stage with that fixed (run 16) had not finished when this commit was made.
 
 ## Targets and results
 
@@ -150,7 +153,46 @@ Closed:
   110 ps on run 13's first views to 3.5 ps on run 14's and to under 0.05 ps
   with the top's driver delays (runs/handoff_models.rst).
 
+- ECO 1, function: the patched bench passes all twelve runs, and six
+  broken copies of the patched RTL fail it (`make eco1-bench-bad`,
+  runs/eco1_bench.rst). `make function-eco1` passes lock, design, bench,
+  coverage and mutants (30 of 30, and 18 of 20 in control logic, with the
+  released block's two control survivors) on the patched copy.
+- ECO 1, patch: the changed registers' cones of the patched synthesis go
+  into release 1.1's database as 145 new cells, and 69 released gates are
+  swept. `signoff run --only equiv,frozen` on the repaired database before
+  routing proved it equal to the patched synthesis, with no cell moved or
+  resized (runs/eco1_run.rst). Placement of the patch read +14.2 ps of
+  setup (12.8 ps before), and the new selects' hold of -19.8 ps was mended
+  by 43 hold buffers to +5.1 ps, estimated.
+- ECO 1, incremental route: 431 nets routed clean in 1 h 53 min at 8
+  threads, with no pin without access, so the whole-block fallback was not
+  needed (run 15).
+
 Open:
+
+- Release 1.2 is not signed off. Run 16 (`make eco1` at 14 threads) must
+  finish, then the threshold-voltage stage, the GDS, `make signoff` of both
+  levels, `signoff run --release` on the ECO's configuration, `make
+  handoff` and `make handoff-check` on its views. The ECO's slack after
+  routing at SS and FF, slew, drop and port skew are not yet read; the goal
+  `nets_rerouted` in signoff/nutmeg_fre_eco1.toml still has its
+  placeholder bound of 0 until that run measures it. Worst-path excerpts
+  exist for release 1.1 only (runs/worst_paths_release11.rst).
+- The plan estimated 60 to 100 cells for the patch; the copy is 145 cells
+  and repair adds 54. ABC maps each threshold bit's select as three or four
+  cells.
+- A load that meets the first edge of a core reset: the bench cannot see at
+  the ports whether the load or the reset wins, since the reset writes its
+  values again at its next edge, so only the equivalence proof covers that
+  part of review finding E1.
+- Release 1.1's own ECO round and ECO 1's hold repair use HB4xp67 hold
+  buffers, which the flow's dont-use list excludes from synthesis and
+  placement (the ECO sessions read the database without that list; 281 in
+  release 1.1).
+- The nutmeg_fre level was not signed off again in this session; its last
+  sign-off (SIGNOFF PASS, stop of release 1.1) is on the same results and
+  configuration.
 
 - Release 1.1 was not rebuilt from a fresh clone of commit 2078de6. Its
   flow is commit 707982e's, which run 14 built from a clean clone; the
