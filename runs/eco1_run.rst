@@ -158,6 +158,53 @@ Figures
      -
      - 1 h 53 min at 8 threads
 
-The routed block was not extracted, since run 15 wrote no database. Slack
-after the route at SS and FF, the threshold-voltage stage, the GDS and the
-ECO's sign-off are run 16's, and are not in this record.
+Run 15 wrote no database, so its routed block was not extracted.
+
+Run 16
+------
+
+Run 16 repeated the stage at 14 threads with the fix. Patch, repair and
+every pass of the router gave the same figures as run 15 (2947, 740, 717,
+18, 2, 2 and 0 violations), in 1 h 8 min of detailed routing, and the rows
+were filled again:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 14:26:37, elapsed time = 01:08:31, memory = 22104.88 (MB), peak = 26201.36 (MB)
+   [INFO FLW-0953] 431 nets rerouted
+   [INFO DPL-0001] Placed 74054 filler instances.
+   [INFO FLW-0954] 73560 released fillers placed again, 496 gone under new cells
+
+``signoff run --only parasitics,slack,frozen,equiv`` on the routed database
+(5_9_eco1.odb, before the threshold-voltage stage) passed equiv and frozen
+(199 cells added, 69 removed, none moved or resized, 870 nets with other
+wiring than release 1.1's) and failed setup:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.26095 ns (at least 0), u_bridge.captured[29]$_DFFE_PP_/QN to u_control.lower_q[1]$_SDFFE_PP0P_/D; 28 of 11640 endpoints miss, by 4.198 ns in all
+   figures: period_ns=0.941 setup_slack_ns=-0.26095 hold_slack_ns=0.005552
+
+The 28 endpoints are threshold flops. On the worst path the three new cells
+of ``lower_q[1]``'s select stand at x = 119.7, 94.0 and 66.1 um and the flop
+at x = 129.7 um, so the chain runs 60 um away and back, and each of its nets
+carries 8 to 13 fF. The stage had placed each new cell at the mean of the
+cells that it connects, the driver of each input net among them, so the
+driver of a far, high-fanout input (the reset register, the load decode)
+pulled a cell away from the flop that it feeds. The estimate at placement
+had not shown it (243 ps of slack on these paths).
+
+The threshold-voltage stage that follows (flow/eco_vt.tcl, as in release
+1.1) then swapped 143 cells to SLVT:
+
+.. code-block:: text
+
+   [INFO FLW-0970] before the swaps: setup -260.9 ps, hold 5.6 ps, worst slew slack 18.3 ps, 0 slew misses
+   [INFO FLW-0973] 143 cells on paths short of 3.0 ps of setup swapped to SLVT, each only while the hold slack through it stayed at 3.0 ps or more
+   [INFO FLW-0970] after the swaps: setup 3.8 ps, hold 5.6 ps, worst slew slack 18.3 ps, 0 slew misses
+
+The GDS and the ECO's whole sign-off had not run when this record was
+written. The placement of the patch's cells is the fix to make before the
+next run: place each cell by the flop or cell that it feeds, and leave
+high-fanout inputs out of the mean, so that setup does not rest on 143
+SLVT swaps and 3.8 ps.
