@@ -186,6 +186,17 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - 199 added, 69 removed (pre-route check)
      - not read
      - eco1_run.rst
+   * - 16
+     - 6
+     - ECO 1 as run 15 at 14 threads, with the filler fix: database and GDS written, sign-off not finished
+     - -260.9 extracted after the route (28 threshold flops); +3.8 after 143 SLVT swaps (flow's extraction)
+     - -4,198 before the swaps (sign-off check of the routed database)
+     - +5.6 at FF
+     - not read
+     - 0 in routing (pass 6)
+     - 199 added, 69 removed, 0 moved; 870 nets rerouted
+     - not read
+     - eco1_run.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement

@@ -203,8 +203,18 @@ The threshold-voltage stage that follows (flow/eco_vt.tcl, as in release
    [INFO FLW-0973] 143 cells on paths short of 3.0 ps of setup swapped to SLVT, each only while the hold slack through it stayed at 3.0 ps or more
    [INFO FLW-0970] after the swaps: setup 3.8 ps, hold 5.6 ps, worst slew slack 18.3 ps, 0 slew misses
 
-The GDS and the ECO's whole sign-off had not run when this record was
-written. The placement of the patch's cells is the fix to make before the
+The stage's report and GDS followed (``make eco1`` took 93 min in all).
+The ECO's whole sign-off had not finished when this record was written.
+
+.. image:: images/eco1_run16_final.png
+
+.. image:: images/eco1_run16_region.png
+
+The patch's cells and buffers are red (``make eco1-image``; the second
+picture is zoomed to their extent, which is nearly the whole die because
+hold buffers stand at macro pins on the west side). Most stand in the
+control unit's area north of the middle and along the channel west of the
+middle macro column, where the high-fanout drivers pulled them. The placement of the patch's cells is the fix to make before the
 next run: place each cell by the flop or cell that it feeds, and leave
 high-fanout inputs out of the mean, so that setup does not rest on 143
 SLVT swaps and 3.8 ps.

@@ -36,10 +36,15 @@ RTL, model and bench changes are patches in eco/, applied to a copy in
 build/eco1/src, and `make eco1` makes the change on release 1.1's routed
 database (runs/eco1_run.rst). Its sign-off configuration is
 signoff/nutmeg_fre_eco1.toml, with the block's limits, a frozen table and
-the patch's own bounds. Release 1.2 is not built and not signed off yet:
-the ECO's first full run (run 15) routed the patch clean and then stopped
-at its filler check before writing the database, and the rerun of the
-stage with that fixed (run 16) had not finished when this commit was made.
+the patch's own bounds. Release 1.2 is built but not signed off: run 16
+(`make eco1` at 14 threads, runs/eco1_run.rst) wrote the ECO's database
+and GDS, and its setup at SS rests on 143 SLVT swaps of the
+threshold-voltage stage (+3.8 ps in the flow's extraction, -260.9 ps
+before them), because the patch's cells were placed too far from the flops
+that they feed. The ECO's whole sign-off, hand-off and read-back have not
+run.
+
+![ECO 1, run 16: the patch's cells in red](runs/images/eco1_run16_final.png)
 
 ## Targets and results
 
@@ -166,19 +171,26 @@ Closed:
   setup (12.8 ps before), and the new selects' hold of -19.8 ps was mended
   by 43 hold buffers to +5.1 ps, estimated.
 - ECO 1, incremental route: 431 nets routed clean in 1 h 53 min at 8
-  threads, with no pin without access, so the whole-block fallback was not
-  needed (run 15).
+  threads (run 15) and 1 h 8 min at 14 (run 16), with the same violation
+  counts pass by pass and no pin without access, so the whole-block
+  fallback was not needed. On the routed database equiv and frozen pass
+  (199 cells added, 69 removed, none moved, 870 nets rerouted).
 
 Open:
 
-- Release 1.2 is not signed off. Run 16 (`make eco1` at 14 threads) must
-  finish, then the threshold-voltage stage, the GDS, `make signoff` of both
-  levels, `signoff run --release` on the ECO's configuration, `make
-  handoff` and `make handoff-check` on its views. The ECO's slack after
-  routing at SS and FF, slew, drop and port skew are not yet read; the goal
-  `nets_rerouted` in signoff/nutmeg_fre_eco1.toml still has its
-  placeholder bound of 0 until that run measures it. Worst-path excerpts
-  exist for release 1.1 only (runs/worst_paths_release11.rst).
+- Release 1.2 is not signed off. Still to run on run 16's results: `make
+  signoff` of both levels (the ECO's run was started and stopped with this
+  commit), `signoff run --release` on the ECO's configuration, `make
+  handoff` and `make handoff-check` on its views, and the ECO's worst-path
+  excerpts. Worst-path excerpts exist for release 1.1 only
+  (runs/worst_paths_release11.rst).
+- The patch's placement: each new cell starts at the mean of the cells it
+  connects, drivers of its inputs included, so far high-fanout drivers
+  (the reset register, the load decode) pulled select chains up to 60 um
+  from their flops. Routed, 28 threshold flops missed setup by up to
+  260.9 ps, and the threshold-voltage stage's 143 SLVT swaps leave +3.8 ps.
+  The fix is to place each cell by what it feeds and leave high-fanout
+  inputs out of the mean, then route again (1 h 8 min at 14 threads).
 - The plan estimated 60 to 100 cells for the patch; the copy is 145 cells
   and repair adds 54. ABC maps each threshold bit's select as three or four
   cells.
