@@ -204,7 +204,14 @@ The threshold-voltage stage that follows (flow/eco_vt.tcl, as in release
    [INFO FLW-0970] after the swaps: setup 3.8 ps, hold 5.6 ps, worst slew slack 18.3 ps, 0 slew misses
 
 The stage's report and GDS followed (``make eco1`` took 93 min in all).
-The ECO's whole sign-off had not finished when this record was written.
+The ECO's whole sign-off (``make signoff-run-eco1 SIGNOFF_JOBS=12`` in run
+14's checkout at commit af4babd) was stopped with this record's commit,
+after 18 of its checks had passed, none failed: lock, placement, grid,
+size, structure, equiv, parasitics, electrical, slack (36 of 36 items, so
+setup and hold hold at SS and FF in both modes), design, corners,
+crossings, coverage, macros, frozen and bench, with rebuilt and antenna
+N/A. Gatesim, mutants, rtl, routing, DRC, LVS, power, drop, clocks, sdc,
+constrained, exceptions, goals and record had not finished.
 
 .. image:: images/eco1_run16_final.png
 

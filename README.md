@@ -41,8 +41,9 @@ the patch's own bounds. Release 1.2 is built but not signed off: run 16
 and GDS, and its setup at SS rests on 143 SLVT swaps of the
 threshold-voltage stage (+3.8 ps in the flow's extraction, -260.9 ps
 before them), because the patch's cells were placed too far from the flops
-that they feed. The ECO's whole sign-off, hand-off and read-back have not
-run.
+that they feed. Its whole sign-off was started and stopped unfinished
+after 18 checks had passed and none failed, slack at SS and FF in both
+modes among them; hand-off and read-back have not run.
 
 ![ECO 1, run 16: the patch's cells in red](runs/images/eco1_run16_final.png)
 
@@ -179,8 +180,10 @@ Closed:
 Open:
 
 - Release 1.2 is not signed off. Still to run on run 16's results: `make
-  signoff` of both levels (the ECO's run was started and stopped with this
-  commit), `signoff run --release` on the ECO's configuration, `make
+  signoff` of both levels (the ECO's run passed 18 checks, slack and equiv
+  and frozen among them, before it was stopped; gatesim, mutants, rtl,
+  routing, DRC, LVS, power, drop, clocks, sdc, constrained, exceptions,
+  goals and record did not finish), `signoff run --release` on the ECO's configuration, `make
   handoff` and `make handoff-check` on its views, and the ECO's worst-path
   excerpts. Worst-path excerpts exist for release 1.1 only
   (runs/worst_paths_release11.rst).
