@@ -45,7 +45,7 @@
       "+test=sweep",
       "+test=hazards",
       "+test=stop",
-      "+test=ring",
+      "+test=ring,thresholds",
       "+test=resets",
       "+test=limits",
       "+test=days",

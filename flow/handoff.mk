@@ -1,14 +1,12 @@
 # hand-off views
-# handoff builds the released layout first (release 1.2, ECO 1's), and
-# handoff-views reads the results in HANDOFF_RESULTS as they stand
-# (6_final.odb, .spef, .gds and .v), so that another run's database can be
-# handed off. Release 1.1's views: HANDOFF_RESULTS=$(ECO_RESULTS),
-# HANDOFF_CONFIG=signoff/nutmeg_fre.toml and that level's sign-off report.
+# handoff builds the layout first, and handoff-views reads the results in
+# HANDOFF_RESULTS as they stand (6_final.odb, .spef, .gds and .v), so that
+# another run's database can be handed off.
 HANDOFF ?= $(NUTMEG_ROOT)/build/handoff
-HANDOFF_RESULTS ?= $(ECO1_RESULTS)
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_WORK ?= $(FLOW_WORK)/handoff
-HANDOFF_CONFIG ?= $(NUTMEG_ROOT)/signoff/nutmeg_fre_eco1.toml
-HANDOFF_SIGNOFF ?= $(NUTMEG_ROOT)/build/signoff/nutmeg_fre_eco1/report.json
+HANDOFF_CONFIG ?= $(NUTMEG_ROOT)/signoff/nutmeg_fre.toml
+HANDOFF_SIGNOFF ?= $(NUTMEG_ROOT)/build/signoff/nutmeg_fre/report.json
 
 HANDOFF_VIEWS = nutmeg_fre.gds nutmeg_fre.lef nutmeg_fre.v \
 	nutmeg_fre_slow.lib nutmeg_fre_fast.lib nutmeg_fre_slow_early.lib nutmeg_fre_fast_early.lib \
@@ -24,8 +22,8 @@ HANDOFF_TOP = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) HAND
 	$(STA) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/handoff_top.tcl
 
 .PHONY: handoff handoff-views
-handoff: flow-final eco1
-	$(MAKE) handoff-views HANDOFF_RESULTS=$(ECO1_RESULTS)
+handoff: flow-final
+	$(MAKE) handoff-views
 
 # The platform has one set of extraction rules, so the slow and the fast
 # SPEF are the same extraction of the routed block.

@@ -1,5 +1,5 @@
-# Draws the boxes that eco1_image.tcl wrote, the whole block and the patch's
-# region: klayout -zz -r eco1_image.py -rd boxes=FILE -rd image=FILE.png
+# Draws the boxes that eco_image.tcl wrote, the whole block and the patch's
+# region: klayout -zz -r eco_image.py -rd boxes=FILE -rd image=FILE.png
 # -rd region=FILE.png
 import klayout.db as db
 import klayout.lay as lay
@@ -26,7 +26,7 @@ with open(boxes) as stream:
             continue
         top.shapes(layers[kind]).insert(db.DBox(*map(float, corners)))
 if zoom is None:
-    raise SystemExit("eco1_image: no zoom box in " + boxes)
+    raise SystemExit("eco_image: no zoom box in " + boxes)
 
 view = lay.LayoutView()
 view.show_layout(layout, False)

@@ -1,4 +1,4 @@
-# Boxes of the ECO's layout for eco1_image.py: cells that the released
+# Boxes of the ECO's layout for eco_image.py: cells that the released
 # layout lacks are drawn as the patch, and the patch's extent is written as
 # the zoom box.
 read_db $::env(IMAGE_DB)
@@ -55,4 +55,4 @@ if {$count == 0} {
 puts $out [format "zoom %.3f %.3f %.3f %.3f" [expr {$low_x / $dbu - 5}] [expr {$low_y / $dbu - 5}] \
     [expr {$high_x / $dbu + 5}] [expr {$high_y / $dbu + 5}]]
 close $out
-puts "eco1_image: $count cells of the patch"
+puts "eco_image: $count cells of the patch"

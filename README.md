@@ -30,23 +30,30 @@ every broken view, and `make signoff` passed again on the same results
 Release 1.2 is ECO 1, thresholds loaded while running: ``CONTROL`` bit 4
 copies ``STAGE0`` into ``UPPER`` and ``STAGE1`` into ``LOWER`` at one edge,
 in every engine state (doc/interface.rst, Loading thresholds; the
-specification's ECO 1 section). Release 1.1's RTL, constraints and flow
-scripts are unchanged, so `make` still rebuilds run 14's layout. The ECO's
-RTL, model and bench changes are patches in eco/, applied to a copy in
-build/eco1/src, and `make eco1` makes the change on release 1.1's routed
-database (runs/eco1_run.rst). Its sign-off configuration is
-signoff/nutmeg_fre_eco1.toml, with the block's limits, a frozen table and
-the patch's own bounds. Run 17 (`make eco1 FLOW_THREADS=14` in run 14's
-checkout brought forward to commit 34faea7) built it: 176 cells added, 69
-released gates swept, none moved, 422 nets routed incrementally to 0
-violations. The whole `signoff run` of `nutmeg_fre_eco1` on its results
-passes (SIGNOFF PASS, 29 checks passed, none failed; `--record`, console
-output in runs/eco1_run17_signoff.txt), at +9.5 ps of setup at SS and
-+4.6 ps of hold at FF.
-`signoff run --release` on the same results passes too (SIGNOFF PASS, 30
-checks, record among them). `make handoff` builds its views, and their
-read-back fails one item by 0.2 ps over its 1 ps bound
-(runs/handoff_release12.rst).
+specification's ECO 1 section). It was made as patches on a copy of the
+sources and as an insertion ECO on release 1.1's routed database; commit
+bf04323 holds it (`make eco1`, `make signoff` of both levels there). Run 17
+(`make eco1 FLOW_THREADS=14` in run 14's checkout brought forward to commit
+34faea7) built it: 176 cells added, 69 released gates swept, none moved,
+422 nets routed incrementally to 0 violations. The whole `signoff run` of
+`nutmeg_fre_eco1` on its results passes (SIGNOFF PASS, 29 checks passed,
+none failed; `--record`, console output in runs/eco1_run17_signoff.txt), at
++9.5 ps of setup at SS and +4.6 ps of hold at FF. `signoff run --release`
+on the same results passes too (SIGNOFF PASS, 30 checks, record among
+them). `make handoff` builds its views, and their read-back fails one item
+by 0.2 ps over its 1 ps bound (runs/handoff_release12.rst).
+
+Main is on its way to release 2.0, a re-spin: ECO 1 is now part of rtl/,
+model/ and tb/ (the bench's `+test=ring` run is `+test=ring,thresholds`),
+and ECO 1's level, its patches and make targets have left main. The
+figures below are releases 1.1 and 1.2; release 2.0 has none yet.
+
+| release | commit | layout | how to rebuild |
+|---|---|---|---|
+| 1.0 | 775f891 | run 13's flow, run 14's layout | `make signoff` at commit 707982e |
+| 1.1 | 2078de6 | run 14 (flow of commit 707982e) | `make signoff` at 707982e, `make handoff` at 2078de6 |
+| 1.2 | bf04323 | run 17, ECO 1 on run 14 | `make signoff` at bf04323 (both levels), `make handoff` there |
+| 2.0 | (main, in work) | none yet | `make signoff` |
 
 ![ECO 1, run 17: the patch's cells in red](runs/images/eco1_run17_final.png)
 
@@ -82,7 +89,8 @@ netlists. Run 14 is `make signoff` from a clean checkout of commit 707982e.
 | operand isolation | idle multipliers hold their inputs | 0 operand bit changes at idle edges, 313,730 at work edges, 14 multipliers, quarter window | run 14, make signoff (own checks) |
 
 Release 1.2 (ECO 1) on run 17's layout, from its whole sign-off
-(runs/eco1_run17_signoff.txt) and `make own-checks-eco1`; the bench figures
+(runs/eco1_run17_signoff.txt) and `make own-checks-eco1` (targets of commit
+bf04323); the bench figures
 are the patched bench's:
 
 | target | specification or ECO bound | measured | source |
@@ -108,14 +116,13 @@ KLayout, as installed.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command, run by CI: the function checks of both levels (the released block and ECO 1's patched copy) beside the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) in a variant of its own, `ci`, whose global placement is not timing-driven, each of those stopping checks on a bad input, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
+| `make test` | the test command, run by CI: the function checks beside the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) in a variant of its own, `ci`, whose global placement is not timing-driven, each of those stopping checks on a bad input, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
 | `make function` | the lock, design, bench, mutants and coverage checks alone |
 | `make flow-place`, `make flow-final` | the flow through placement, or to GDS |
-| `make signoff` | rebuilds to GDS, ECO 1 included, then runs the whole `signoff run` of both levels (`nutmeg_fre` and `nutmeg_fre_eco1`) and the project's own checks on both netlists, side by side; stopped, it resumes from the same build folder |
-| `make eco1` | ECO 1 on release 1.1's routed database: patches a copy of the RTL, model and bench (eco/), synthesises the patched RTL with the frozen settings, copies the changed registers' cones into the database, places them among locked cells by their local nets, repairs by insertion, sizing of new cells and same-width swaps of released ones against the released extraction with the changed nets estimated, routes incrementally, then threshold-voltage swaps, GDS |
-| `make function-eco1`, `make eco1-bench-bad` | the function checks of the ECO's configuration, and the patched bench against six broken copies of the patched RTL |
-| `make eco1-image`, `make worst-paths` | the ECO's layout picture with its region, and excerpts of a sign-off's worst paths (`make worst-paths-bad` feeds it broken reports) |
-| `make handoff` | builds the released layout (release 1.2, ECO 1's), then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models (a late library for max analysis and an early one for min, with the derates and the top's driver delays), netlist, SS and FF SPEF, stand-alone func and shift SDC, pin orders |
+| `make signoff` | rebuilds to GDS, then runs the whole `signoff run` and the project's own checks on the netlist, side by side; stopped, it resumes from the same build folder |
+| `make bench-bad` | the bench against broken copies of the RTL (tests/bench_cases), each of which it must fail with a named line |
+| `make worst-paths` | excerpts of a sign-off's worst paths (`make worst-paths-bad` feeds it broken reports) |
+| `make handoff` | builds the layout, then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models (a late library for max analysis and an early one for min, with the derates and the top's driver delays), netlist, SS and FF SPEF, stand-alone func and shift SDC, pin orders |
 | `make handoff-views`, `make handoff-check` | the views of an existing run (HANDOFF_RESULTS), and their read-back as an integrator would (LEF size and pin order, the models' ports and arcs in OpenSTA, port timing from the models against the sign-off's figures); `make handoff-check-bad` feeds each read-back check a broken view |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make flow-image`, `make flow-timing`, `make flow-clock` | the layout picture, the worst paths and the clock tree report of a stage |
@@ -307,7 +314,13 @@ Notes:
   not prove either equivalent (107's proof did not decide within its time
   limit).
 - The design is flat, so flat timing across a hierarchy does not apply.
-- RTL freeze: the RTL is frozen at commit faf27b6, the RTL of runs 6 to 11.
+- RTL freeze: release 2.0 reopens the freeze for two changes, each with its
+  reason: ECO 1 (release 1.2, thresholds loaded while running) and the ring
+  access decode, registered because it sets the worst setup paths of
+  releases 1.1 and 1.2 (runs/worst_paths_release11.rst,
+  runs/worst_paths_release12.rst). Any further RTL change needs a reason
+  from a report, a review finding or a failing test.
+- RTL freeze of releases 1.0 and 1.1: the RTL is frozen at commit faf27b6, the RTL of runs 6 to 11.
   From here an RTL change needs a reason from a report, a review finding or a
   failing test. The gate-level limits run had failed on both netlists from
   random start states because the bench read loading rows 48 to 63, which it
