@@ -254,7 +254,11 @@ registers the engine is stopped, and no trigger follows until the next
 start. Start takes effect at one slot, from which ticks are accepted and
 tokens issued. The slot at which a command takes effect follows the ring
 handshake and is a few ``clk`` cycles after the frame's last word. It is not
-otherwise fixed.
+otherwise fixed. From release 2.0 the core registers an access's decode
+before it decides, so every command (start, stop, full pass, clear
+accumulators, load thresholds) and every register or table write takes
+effect one ``clk`` cycle later than in release 1.2, and the answer is raised
+one cycle later.
 
 A token issued in one of the ``G - 1`` slots before the stop's slot is still
 in flight when the stop takes effect. No tick can be accepted after the
@@ -462,8 +466,8 @@ with bit 4 set:
 * The pair changes at the edge at which the write's commands take effect:
   the command's slot ``s``, which is the start's or the stop's slot when the
   write carries a start or a stop. Like those, it follows the ring handshake.
-  At the specified clocks it comes 26 to 28 ``clk`` edges after the
-  ``ring_clk`` edge that ends the frame.
+  At the specified clocks it comes 27 to 29 ``clk`` edges after the
+  ``ring_clk`` edge that ends the frame (26 to 28 in release 1.2).
 * Thresholds are read only at the trigger compare, in the cycle before the
   trigger registers: the score of slot ``t`` is compared in the cycle after
   edge ``t + LATENCY - 1``. The new pair therefore judges the scores of every
