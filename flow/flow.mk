@@ -117,6 +117,20 @@ flow-timing:
 		REPORT_SDC=$(NUTMEG_ROOT)/constraints/func.sdc REPORT_OUT=$(FLOW_WORK)/$(FLOW_STAGE)_paths.txt \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/report_timing.tcl
 
+# paths from the ring bridge's captured frame: decode flops and write data only
+CAPTURED_WORST ?= 100
+CAPTURED_ENDS ?= u_control.decode_*
+FLOW_SPEF ?=
+
+.PHONY: flow-captured
+flow-captured:
+	$(ORFS) vars
+	REPORT_TREE=$(if $(filter 1_% 2_% 3_%,$(FLOW_STAGE)),0,1) REPORT_SPEF=$(FLOW_SPEF) \
+	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl REPORT_DB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
+		REPORT_SDC=$(NUTMEG_ROOT)/constraints/func.sdc REPORT_OUT=$(FLOW_WORK)/$(FLOW_STAGE)_captured.txt \
+		CAPTURED_WORST=$(CAPTURED_WORST) CAPTURED_ENDS='$(CAPTURED_ENDS)' \
+		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/report_captured.tcl
+
 flow-clock:
 	$(ORFS) vars
 	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl REPORT_DB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \

@@ -1,0 +1,88 @@
+# Paths from the ring bridge's captured frame at the slow corner: every
+# endpoint must be a decode flop or a write-data input (CAPTURED_ENDS, a list
+# of instance name patterns), and no such path may rank among the
+# CAPTURED_WORST worst endpoints of the block. REPORT_DB, REPORT_SDC,
+# REPORT_TREE, REPORT_OUT and FLOW_VARS as for report_timing.tcl; REPORT_SPEF
+# reads extracted parasitics in place of the placement estimate.
+source $::env(FLOW_VARS)
+define_corners {*}$env(CORNERS)
+foreach corner $env(CORNERS) {
+    foreach library $env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $library
+    }
+}
+read_db $env(REPORT_DB)
+
+set ::clock_tree_built $env(REPORT_TREE)
+read_sdc $env(REPORT_SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {[info exists env(REPORT_SPEF)] && $env(REPORT_SPEF) ne ""} {
+    foreach corner $env(CORNERS) {
+        read_spef -corner $corner $env(REPORT_SPEF)
+    }
+} else {
+    estimate_parasitics -placement
+}
+set out [open $env(REPORT_OUT) w]
+set failures 0
+
+# the block's worst endpoints
+set worst_count $env(CAPTURED_WORST)
+set worst [find_timing_paths -scenes slow -path_delay max -group_path_count $worst_count \
+    -endpoint_path_count 1 -sort_by_slack]
+if {[llength $worst] < $worst_count} {
+    puts "report_captured: FAIL only [llength $worst] endpoints timed"
+    exit 1
+}
+set slacks [lsort -real [lmap path $worst {get_property $path slack}]]
+set bound [lindex $slacks [expr {$worst_count - 1}]]
+puts $out [format "worst endpoint %.1f ps, endpoint %d of the block %.1f ps" \
+    [lindex $slacks 0] $worst_count $bound]
+
+# every endpoint of the captured frame
+set captured [get_cells u_bridge.captured*]
+if {[llength $captured] == 0} {
+    puts "report_captured: FAIL no u_bridge.captured register in the design"
+    exit 1
+}
+set paths [find_timing_paths -scenes slow -path_delay max -from $captured -group_path_count 100000 \
+    -endpoint_path_count 1 -sort_by_slack]
+if {[llength $paths] == 0} {
+    puts "report_captured: FAIL no timed path from u_bridge.captured"
+    exit 1
+}
+puts $out [format "%d endpoints from u_bridge.captured\n" [llength $paths]]
+puts $out [format "%9s  %-10s %s" "slack ps" verdict endpoint]
+foreach path $paths {
+    set end_pin [get_property $path endpoint]
+    set end [get_full_name $end_pin]
+    set slack [get_property $path slack]
+    set verdict ok
+    if {[$end_pin is_top_level_port]} {
+        set verdict "not decode"
+    } else {
+        set cell [get_full_name [get_cells -of_objects $end_pin]]
+        set verdict "not decode"
+        foreach pattern $env(CAPTURED_ENDS) {
+            if {[string match $pattern $cell]} {
+                set verdict ok
+                break
+            }
+        }
+    }
+    if {$verdict eq "ok" && $slack <= $bound} {
+        set verdict "in worst"
+    }
+    if {$verdict ne "ok"} {
+        incr failures
+    }
+    puts $out [format "%9.1f  %-10s %s" $slack $verdict $end]
+}
+close $out
+
+if {$failures > 0} {
+    puts "report_captured: FAIL $failures endpoints from u_bridge.captured are not decode flops or write data, or rank among the $worst_count worst (see $env(REPORT_OUT))"
+    exit 1
+}
+puts "report_captured: PASS [llength $paths] endpoints from u_bridge.captured, all decode flops or write data, none among the $worst_count worst"
