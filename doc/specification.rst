@@ -243,6 +243,50 @@ engine state machine, the staging row and the table write bus. Table rows are
 assembled in the staging row and written whole, since the single-port macros
 have no write mask.
 
+The bridge holds the captured access for the whole handshake. The control
+unit works through it at successive ``clk`` edges, edge 1 being the one that
+ends the bridge's access cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 1
+     - decode into registers
+   * - 2
+     - accept or refuse, apply flops and table and accumulator requests loaded
+   * - 3
+     - registers, staging words, accumulators and table rows written, read
+       value registered, table row or accumulator read
+   * - 4
+     - table or accumulator read data into the staging row, answer raised
+   * - 5
+     - answer and acknowledge registered in the bridge
+
+The decode registers hold one select for each register and register group,
+the staging word and the factor as one-hot selects, the table number, row
+and direction, the state bank, the command bits, and the refusal terms that
+follow from the frame alone. The captured fields reach only these registers
+and the write data of thresholds, credit and staging words, so no compare or
+data select lies between the bridge and the registers that an access writes.
+Every write select, read-data select and table or accumulator address comes
+from the decode registers. The refusal of stopped-only writes and of clear
+accumulators adds the engine state at the decision edge. An accumulator read
+is registered (40 bits) before it enters the staging row, as a table read is
+registered in its macro.
+
+The decode registers sit behind a clock gate of their own, whose enable
+register is loaded when the bridge starts an access, one cycle ahead of the
+access cycle, and is forced on during reset. They are not reset, because
+nothing reads them without the step flops, which are. Synthesis keeps 57 of
+their 63 flops, since the command bits and the bank are the row's low bits.
+The registered accumulator read (40 flops) shares the staging row's gate.
+Three more flops are ungated: the gate's enable register, the step flop that
+raises the answer and the second apply step of an accumulator read. Release
+1.2 decided at the first edge, so from release 2.0 every ring command and
+register write takes effect one ``clk`` cycle later.
+
 Pipeline and latency
 --------------------
 
@@ -804,8 +848,8 @@ Ring handshake
 
 The request is raised after the idle cycle that ends a three-word frame,
 three ``ring_clk`` cycles after its header. Its synchronizer, the register
-access and the acknowledge together take less than one ``ring_clk`` cycle
-in the ``clk`` domain, and the acknowledge synchronizer adds two to three
+access and the acknowledge together take nine ``clk`` edges (8.5 ns), less
+than one ``ring_clk`` cycle, and the acknowledge synchronizer adds two to three
 ``ring_clk`` cycles. The answer is back six to seven cycles after the
 header, against the 12 cycles after which the header leaves. Lowering both
 signals takes as long again, so the handshake closes ten to eleven cycles

@@ -33,6 +33,7 @@ module nutmeg_fre #(
   wire [32:0] request_payload;
   wire        acknowledge;
   wire [16:0] response_payload;
+  wire        access_ahead;
   wire        access;
   wire        access_write;
   wire [15:0] access_address;
@@ -64,6 +65,7 @@ module nutmeg_fre #(
     .request_payload  (request_payload),
     .acknowledge      (acknowledge),
     .response_payload (response_payload),
+    .access_ahead     (access_ahead),
     .access           (access),
     .access_write     (access_write),
     .access_address   (access_address),
@@ -106,7 +108,7 @@ module nutmeg_fre #(
   wire         accumulator_access_next;
   wire         accumulator_write;
   wire         accumulator_clear;
-  wire [3:0]   accumulator_factor;
+  wire [11:0]  accumulator_factor;
   wire [39:0]  accumulator_write_data;
   wire [479:0] accumulator_by_factor;
 
@@ -117,6 +119,7 @@ module nutmeg_fre #(
     .reset                   (reset),
     .reset_done              (reset_done),
     .write_allow             (write_allow),
+    .access_ahead            (access_ahead),
     .access                  (access),
     .access_write            (access_write),
     .access_address          (access_address),
@@ -524,7 +527,7 @@ module nutmeg_fre #(
 
         assign weights[16*group +: 16] = weight_by_factor[16*FACTOR +: 16];
         assign loadings[16*group +: 16] = loading_by_factor[16*FACTOR +: 16];
-        assign accumulator_write_group[group] = accumulator_write & (accumulator_factor == FACTOR[3:0]);
+        assign accumulator_write_group[group] = accumulator_write & accumulator_factor[FACTOR];
         assign accumulator_by_factor[40*FACTOR +: 40] = accumulators[40*group +: 40];
       end
 

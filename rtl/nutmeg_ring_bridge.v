@@ -6,6 +6,7 @@ module nutmeg_ring_bridge (
   input  [32:0] request_payload,
   output        acknowledge,
   output [16:0] response_payload,
+  output        access_ahead,
   output        access,
   output        access_write,
   output [15:0] access_address,
@@ -147,6 +148,7 @@ module nutmeg_ring_bridge (
 
   assign acknowledge = acknowledge_q;
   assign response_payload = answer;
+  assign access_ahead = starting;
   assign access = access_q;
   assign access_write = captured[32];
   assign access_address = captured[31:16];
