@@ -119,7 +119,12 @@ flow-timing:
 
 # paths from the ring bridge's captured frame: decode flops and write data only
 CAPTURED_WORST ?= 100
-CAPTURED_ENDS ?= u_control.decode_*
+# the decode registers, the write data of the registers that a ring write
+# loads, and the capture register's own hold
+CAPTURED_ENDS ?= u_control.select_* u_control.write_q* u_control.frame_refused* u_control.stopped_only* \
+	u_control.command_* u_control.stage_select* u_control.factor_select* u_control.table_select* \
+	u_control.table_row_q* u_control.table_bank_q* u_control.staging_q* u_control.upper_q* \
+	u_control.lower_q* u_control.sweep_credit_q* u_bridge.captured*
 FLOW_SPEF ?=
 
 .PHONY: flow-captured
