@@ -10,6 +10,11 @@ module nutmeg_fre_tb;
   localparam int READ_LAG = 64;
   localparam int ERROR_LIMIT = 60;
 
+  // clk edges from the ring edge that ends a frame to its command's slot
+  localparam int EFFECT_FIRST = 27;
+  localparam int EFFECT_LAST = 29;
+  localparam int EFFECT_PROBE = 2 * LATENCY + 8;
+
   // ring expectations
   localparam int EXPECT_IDLE = 0;
   localparam int EXPECT_WORD = 1;
@@ -177,6 +182,12 @@ module nutmeg_fre_tb;
   longint stopped_reported_cycle = NEVER;
   int aligned_stopped_commits = 0;
 
+  // effect edges of the commands whose slot the triggers fix to one edge
+  int effect_placed = 0;
+  int effect_spans = 0;
+  int effect_min = 1000000;
+  int effect_max = -1000000;
+
   // trigger statistics
   int tick_triggers = 0;
   int sweep_triggers = 0;
@@ -258,6 +269,42 @@ module nutmeg_fre_tb;
     return position == window_observed.size();
   endfunction
 
+  // The first slot that explains the triggers is the earliest the command can
+  // have taken, so it must not lie after the last effect edge. Where every
+  // later candidate fails, that slot is the command's own edge and is measured.
+  function automatic void effect_measure(longint slot, longint latest_slot, longint last);
+    nutmeg_fre_model other;
+    int stopped_commits;
+    longint limit;
+    longint latest_fit;
+    int edges;
+    edges = int'(slot - (window_first - 1));
+    if (edges > EFFECT_LAST)
+      fail($sformatf("command %0d took effect %0d clk edges or more after the frame's end, specified %0d to %0d",
+                     window_command, edges, EFFECT_FIRST, EFFECT_LAST));
+    limit = latest_slot < cycle ? latest_slot : cycle;
+    if (limit - slot > EFFECT_PROBE)
+      return;
+    latest_fit = slot;
+    for (longint later = slot + 1; later <= limit; later++)
+      if (window_try(later, cycle, last, other, stopped_commits))
+        latest_fit = later;
+    if (latest_fit - (window_first - 1) < EFFECT_FIRST)
+      fail($sformatf("command %0d took effect %0d clk edges or fewer after the frame's end, specified %0d to %0d",
+                     window_command, latest_fit - (window_first - 1), EFFECT_FIRST, EFFECT_LAST));
+    if (latest_fit != slot) begin
+      effect_spans++;
+      return;
+    end
+    effect_placed++;
+    if (edges < effect_min)
+      effect_min = edges;
+    if (edges > effect_max)
+      effect_max = edges;
+    if (trace)
+      $display("trace %0d command %0d placed %0d clk edges after the frame's end", slot, window_command, edges);
+  endfunction
+
   function automatic bit window_align(longint latest_slot, longint last);
     nutmeg_fre_model trial;
     int stopped_commits;
@@ -267,6 +314,7 @@ module nutmeg_fre_tb;
     end
     for (longint slot = window_first; slot <= latest_slot && slot <= cycle; slot++) begin
       if (window_try(slot, cycle, last, trial, stopped_commits)) begin
+        effect_measure(slot, latest_slot, last);
         aligned_stopped_commits = stopped_commits;
         model = trial;
         report_problems();
@@ -2686,6 +2734,30 @@ module nutmeg_fre_tb;
     end
   endtask
 
+  // a tick in every clk cycle, aimed as band_traffic aims them
+  bit dense_traffic_on = 1'b0;
+
+  task automatic dense_traffic();
+    @(negedge clk);
+    while (dense_traffic_on || window_open) begin
+      int zscore;
+      zscore = random_between(band_low, band_high);
+      if (band_both_signs && random_chance(50))
+        zscore = -zscore;
+      tick_at(random_below(THRESHOLD_SYMBOLS), zscore);
+    end
+  endtask
+
+  // until the pending command has been placed
+  task automatic wait_window(int limit);
+    int waited;
+    waited = 0;
+    while (window_open && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
   task automatic use_band(bit crossing);
     band_low = crossing ? CROSS_UPPER[0] + 1 : FLIP_UPPER[1] + 1;
     band_high = crossing ? CROSS_LOWER[1] - 1 : FLIP_UPPER[0] - 1;
@@ -2893,6 +2965,36 @@ module nutmeg_fre_tb;
       fail("loads with stop missed a parity or a quarter of the clk period");
     $display("thresholds: %0d loads with stop", loads);
 
+    // Starts with a tick offered in every clk cycle, so that the first tick
+    // accepted marks the start's slot. Each start loads the pair under which
+    // every tick triggers and each stop loads the other one back.
+    loaded = effect_placed;
+    for (int round = 0; round < 24; round++) begin
+      stage_pair(FLIP_UPPER[1], FLIP_LOWER[1]);
+      ring_idle(round % 8);
+      dense_traffic_on = 1'b1;
+      fork
+        dense_traffic();
+        begin
+          write_register(ADDR_CONTROL, CONTROL_START | CONTROL_LOAD);
+          wait_window(4 * LATENCY);
+          read_expect(ADDR_STATUS, STATE_RUNNING);
+          read_thresholds(FLIP_UPPER[1], FLIP_LOWER[1]);
+          stage_pair(FLIP_UPPER[0], FLIP_LOWER[0]);
+          write_register(ADDR_CONTROL, CONTROL_STOP | CONTROL_LOAD);
+          read_expect(ADDR_STATUS, STATE_STOPPED);
+          wait_window(4 * LATENCY);
+          dense_traffic_on = 1'b0;
+        end
+      join
+      read_thresholds(FLIP_UPPER[0], FLIP_LOWER[0]);
+    end
+    pair = 0;
+    if (effect_placed - loaded < 20)
+      fail($sformatf("only %0d of 24 starts with a tick in every cycle were placed to one clk edge",
+                     effect_placed - loaded));
+    $display("thresholds: %0d of 24 starts placed by the first tick accepted", effect_placed - loaded);
+
     // a load with start, then one with a full pass while ticks are in flight
     pair = 1 - pair;
     stage_pair(FLIP_UPPER[pair], FLIP_LOWER[pair]);
@@ -3014,6 +3116,14 @@ module nutmeg_fre_tb;
     if (model.triggers_pending())
       fail($sformatf("%0d triggers still expected at the end of the run",
                      model.expected.size() + model.compares.size()));
+    if (effect_placed > 0) begin
+      figure("effect_edges_min", effect_min);
+      figure("effect_edges_max", effect_max);
+      $display("effect edges: %0d commands placed to one clk edge, %0d to a span", effect_placed, effect_spans);
+      if (effect_min < EFFECT_FIRST || effect_max > EFFECT_LAST)
+        fail($sformatf("commands took effect %0d to %0d clk edges after the frame's end, specified %0d to %0d",
+                       effect_min, effect_max, EFFECT_FIRST, EFFECT_LAST));
+    end
     run_finished = 1'b1;
     $display("run %s: %0d tick triggers, %0d sweep triggers, %0d clk cycles", test_name, tick_triggers,
              sweep_triggers, cycle);
