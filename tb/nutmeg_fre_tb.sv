@@ -544,6 +544,9 @@ module nutmeg_fre_tb;
   int noise_percent = 0;
   int noise_junk = 1;
   bit thresholds_open = 1'b0;
+  bit dense_gaps = 1'b0;
+  bit staging_open = 1'b0;
+  bit cut_open = 1'b0;
 
   initial begin
     for (int index = 0; index < 64; index++) begin
@@ -670,7 +673,8 @@ module nutmeg_fre_tb;
     end else if ($realtime - core_reset_end_ns < FRAME_SPACING * RING_PERIOD_NS) begin
       entry.outcome = EITHER;
       ring_last_exec_start = start;
-      if (entry.write && address != ADDR_CONTROL && !(address >= ADDR_STAGE && address < ADDR_STAGE + FACTORS))
+      if (entry.write && address != ADDR_CONTROL && !(address >= ADDR_STAGE && address < ADDR_STAGE + FACTORS) &&
+          !cut_open)
         fail("bench: a table write was sent just after a core reset");
     end else begin
       if (window_open && entry.write)
@@ -722,6 +726,10 @@ module nutmeg_fre_tb;
         (window_command & COMMAND_LOAD))
       values.push_back(window_checkpoint.stage[entry.address == ADDR_UPPER ? 0 : 1]);
     if ((entry.address == ADDR_UPPER || entry.address == ADDR_LOWER) && thresholds_open) begin
+      allowed_text = " any";
+      return 1;
+    end
+    if (entry.address >= ADDR_STAGE && entry.address < ADDR_STAGE + FACTORS && staging_open) begin
       allowed_text = " any";
       return 1;
     end
@@ -915,6 +923,19 @@ module nutmeg_fre_tb;
   function automatic void push_gap(int length);
     int used;
     used = 0;
+    if (dense_gaps) begin
+      // a frame for another engine or an answer in every four cycles
+      while (used + 4 <= length) begin
+        push_word(1'b0, 0, -1);
+        if (random_chance(70))
+          push_word(1'b1, header_word(random_between(1, 15), 1'b0, 1'b0, random_below(2)), -1);
+        else
+          push_word(1'b1, header_word(random_below(16), 1'b1, random_below(2), random_below(2)), -1);
+        push_word(1'b1, random_below(65536), -1);
+        push_word(1'b1, random_below(65536), -1);
+        used += 4;
+      end
+    end
     if (random_chance(noise_percent)) begin
       int kind;
       int words;
@@ -1852,6 +1873,9 @@ module nutmeg_fre_tb;
         write_refused(ADDR_CONTROL, CONTROL_CLEAR);
         write_refused(ADDR_CONTROL, CONTROL_CLEAR | CONTROL_FULL_PASS);
         write_refused(ADDR_CONTROL, CONTROL_START | CONTROL_STOP);
+        read_expect(ADDR_STATUS, STATE_RUNNING);
+        for (int index = 0; index < 4; index++)
+          read_expect(ADDR_STAGE + index, model.stage[index]);
         write_register(ADDR_CONTROL, CONTROL_START);
         write_register(ADDR_STAGE + 4, 'hBEEF);
         read_expect(ADDR_STAGE + 4, 'hBEEF);
@@ -1874,6 +1898,11 @@ module nutmeg_fre_tb;
     read_register(ADDR_TICK_COUNT, value);
     read_register(ADDR_TRIGGER_COUNT, value);
     read_register(ADDR_LAST_SEQ_HI, value);
+
+    // the weight row whose write was refused while running
+    write_register(ADDR_TABLE_READ, (TABLE_WEIGHTS << 12) | 5);
+    for (int factor = 0; factor < FACTORS; factor++)
+      read_expect(ADDR_STAGE + factor, model.stage[factor]);
 
     // table writes and readback once stopped
     for (int factor = 0; factor < FACTORS; factor++)
@@ -1933,6 +1962,64 @@ module nutmeg_fre_tb;
       tick_then_idle(random_symbol(), random_between(2, 5));
     wait_sweep_done();
     engine_stop();
+  endtask
+
+  // Accesses at the least spacing, each read in the frame right after the
+  // write or command that it checks, with frames for other engines in every gap.
+  task automatic back_to_back();
+    int ids [$];
+    int wants [$];
+    int header;
+    int value;
+
+    ring_drain();
+    dense_gaps = 1'b1;
+    ids.push_back(ring_post(1'b1, ADDR_STAGE + 9, 'h9191));
+    ids.push_back(ring_post(1'b0, ADDR_STAGE + 9, 0));
+    ids.push_back(ring_post(1'b1, ADDR_UPPER, 'h1357));
+    ids.push_back(ring_post(1'b0, ADDR_UPPER, 0));
+    ids.push_back(ring_post(1'b1, ADDR_LOWER, 'hE531));
+    ids.push_back(ring_post(1'b0, ADDR_LOWER, 0));
+    ids.push_back(ring_post(1'b1, ADDR_STAGE + 0, 'h0246));
+    ids.push_back(ring_post(1'b1, ADDR_STAGE + 1, 'hFDB9));
+    ids.push_back(ring_post(1'b1, ADDR_CONTROL, CONTROL_LOAD));
+    ids.push_back(ring_post(1'b0, ADDR_UPPER, 0));
+    ids.push_back(ring_post(1'b0, ADDR_LOWER, 0));
+    ids.push_back(ring_post(1'b1, ADDR_SWEEP_CREDIT, 1));
+    ids.push_back(ring_post(1'b0, ADDR_SWEEP_CREDIT, 0));
+    ids.push_back(ring_post(1'b1, ADDR_STAGE + 2, 'h00C3));
+    ids.push_back(ring_post(1'b1, ADDR_ACC_WRITE, 7));
+    ids.push_back(ring_post(1'b1, ADDR_STAGE + 1, 'h1111));
+    ids.push_back(ring_post(1'b1, ADDR_ACC_READ, 7));
+    ids.push_back(ring_post(1'b0, ADDR_STAGE + 1, 0));
+    ids.push_back(ring_post(1'b0, ADDR_STAGE + 2, 0));
+    ids.push_back(ring_post(1'b1, ADDR_STAGE + 3, 'h3333));
+    ids.push_back(ring_post(1'b1, ADDR_TABLE_WRITE, (TABLE_LOADINGS << 12) | 170));
+    ids.push_back(ring_post(1'b1, ADDR_STAGE + 3, 'h4444));
+    ids.push_back(ring_post(1'b1, ADDR_TABLE_READ, (TABLE_LOADINGS << 12) | 170));
+    ids.push_back(ring_post(1'b0, ADDR_STAGE + 3, 0));
+    ids.push_back(ring_post(1'b1, ADDR_CONTROL, CONTROL_START | CONTROL_STOP));
+    ids.push_back(ring_post(1'b0, ADDR_STATUS, 0));
+    ids.push_back(ring_post(1'b1, ADDR_CONTROL, CONTROL_START));
+    ids.push_back(ring_post(1'b0, ADDR_STATUS, 0));
+    ids.push_back(ring_post(1'b1, ADDR_CONTROL, CONTROL_STOP));
+    ids.push_back(ring_post(1'b0, ADDR_STATUS, 0));
+
+    // -1 for a write served, -2 for one refused, else the value read
+    wants = '{-1, 'h9191, -1, 'h1357, -1, 'hE531, -1, -1, -1, 'h0246, 'hFDB9, -1, 1,
+              -1, -1, -1, -1, 'hFDB9, 'hFFC3, -1, -1, -1, -1, 'h3333,
+              -2, STATE_STOPPED, -1, STATE_RUNNING, -1, STATE_STOPPED};
+    foreach (ids[index]) begin
+      ring_wait(ids[index], header, value);
+      if (wants[index] == -2)
+        check_equal($sformatf("refused bit of back-to-back access %0d", index), header[10], 1);
+      else
+        check_equal($sformatf("refused bit of back-to-back access %0d", index), header[10], 0);
+      if (wants[index] >= 0)
+        check_equal($sformatf("back-to-back read %0d", index), value, wants[index]);
+    end
+    dense_gaps = 1'b0;
+    ring_drain();
   endtask
 
   // register map, ring framing and ring resets
@@ -2002,6 +2089,17 @@ module nutmeg_fre_tb;
     write_refused(ADDR_ACC_WRITE, 12);
     write_refused(ADDR_ACC_READ, 15);
     write_refused(ADDR_CONTROL, CONTROL_START | CONTROL_STOP);
+    read_expect(ADDR_STATUS, STATE_STOPPED);
+
+    // refused writes to read-only and unlisted addresses change nothing
+    for (int index = 0; index < FACTORS; index++)
+      read_expect(ADDR_STAGE + index, model.stage[index]);
+    read_expect(ADDR_STATUS, STATE_STOPPED);
+    read_expect(ADDR_CREDIT, model.credit);
+    read_expect(ADDR_SWEEP_MEMBER, model.member);
+    read_expect(ADDR_TICK_COUNT, model.tick_count);
+    read_expect(ADDR_SWEEP_COUNT, model.sweep_count);
+    read_expect(ADDR_LAST_SEQ_HI, int'((model.last_seq >> 16) & 'hFFFF));
 
     // accumulators round trip
     for (int factor = 0; factor < FACTORS; factor++) begin
@@ -2016,6 +2114,16 @@ module nutmeg_fre_tb;
       write_stage(2, int'((pattern >> 32) & 'hFFFF) | 'hA500);
       write_register(ADDR_ACC_WRITE, factor);
     end
+    // factors above 11 neither write an accumulator nor load staging
+    write_stage(0, 'hD00D);
+    write_stage(1, 'h0BAD);
+    write_stage(2, 'h0055);
+    for (int factor = 12; factor < 16; factor++) begin
+      write_refused(ADDR_ACC_WRITE, factor);
+      write_refused(ADDR_ACC_READ, factor);
+    end
+    for (int index = 0; index < 3; index++)
+      read_expect(ADDR_STAGE + index, model.stage[index]);
     for (int factor = 0; factor < FACTORS; factor++) begin
       write_stage(0, 'h1111);
       write_register(ADDR_ACC_READ, factor);
@@ -2041,6 +2149,21 @@ module nutmeg_fre_tb;
         for (int index = 0; index < FACTORS; index++)
           read_expect(ADDR_STAGE + index, model.stage[index]);
       end
+    end
+
+    // table numbers above 3 neither write a row nor load staging
+    for (int index = 0; index < FACTORS; index++)
+      write_stage(index, 'hC000 + index);
+    for (int table_number = 4; table_number < 16; table_number++) begin
+      write_refused(ADDR_TABLE_WRITE, (table_number << 12) | rows[1]);
+      write_refused(ADDR_TABLE_READ, (table_number << 12) | rows[2]);
+    end
+    for (int index = 0; index < FACTORS; index += 4)
+      read_expect(ADDR_STAGE + index, 'hC000 + index);
+    for (int table_number = 0; table_number < 4; table_number++) begin
+      write_register(ADDR_TABLE_READ, (table_number << 12) | rows[1]);
+      for (int index = 0; index < FACTORS; index += 3)
+        read_expect(ADDR_STAGE + index, model.stage[index]);
     end
 
     // clear accumulators
@@ -2069,6 +2192,8 @@ module nutmeg_fre_tb;
     ring_wait(id, header, value);
     check_equal("frame in an open handshake refused", header[10], 1);
     read_expect(ADDR_STAGE + 5, 'h1357);
+
+    back_to_back();
 
     // running: start and stop without effect when repeated
     write_register(ADDR_CONTROL, CONTROL_STOP);
@@ -2118,6 +2243,177 @@ module nutmeg_fre_tb;
       read_expect(ADDR_STAGE + 5, 'h1357);
     end
     noise_junk = 1;
+  endtask
+
+  // accesses cut by a reset
+
+  // STAGE0, STAGE5 and STAGE11 of the two weight rows that the cut writes alternate between
+  localparam int CUT_ROW = 200;
+  localparam int CUT_WORDS [3] = '{0, 5, 11};
+  localparam int CUT_ROWS [2][3] = '{'{'h1A01, 'h5A5A, 'h1A0B}, '{'h2B01, 'h5A5A, 'h2B0B}};
+
+  task automatic cut_row_load(int pattern);
+    for (int factor = 0; factor < FACTORS; factor++)
+      write_stage(factor, 0);
+    for (int index = 0; index < 3; index++)
+      write_stage(CUT_WORDS[index], CUT_ROWS[pattern][index]);
+    table_write(TABLE_WEIGHTS, CUT_ROW);
+  endtask
+
+  // read the cut row back and return which pattern it holds, -1 for neither
+  task automatic cut_row_read(output int pattern);
+    int seen [3];
+    staging_open = 1'b1;
+    write_register(ADDR_TABLE_READ, (TABLE_WEIGHTS << 12) | CUT_ROW);
+    foreach (seen[index])
+      read_register(ADDR_STAGE + CUT_WORDS[index], seen[index]);
+    staging_open = 1'b0;
+    pattern = -1;
+    for (int candidate = 0; candidate < 2; candidate++)
+      if (seen[0] == CUT_ROWS[candidate][0] && seen[1] == CUT_ROWS[candidate][1] && seen[2] == CUT_ROWS[candidate][2])
+        pattern = candidate;
+    if (pattern < 0) begin
+      fail($sformatf("weight row %0d reads 0x%04h 0x%04h 0x%04h, neither the row before its write nor the one written",
+                     CUT_ROW, seen[0], seen[1], seen[2]));
+      pattern = 0;
+    end
+
+    // the model follows the engine
+    for (int factor = 0; factor < FACTORS; factor++) begin
+      model.weight[CUT_ROW][factor] = 0;
+      model.stage[factor] = 0;
+    end
+    for (int index = 0; index < 3; index++) begin
+      model.weight[CUT_ROW][CUT_WORDS[index]] = int'(sign_extend(CUT_ROWS[pattern][index], 16));
+      model.stage[CUT_WORDS[index]] = CUT_ROWS[pattern][index];
+    end
+    model.note_all(cycle);
+  endtask
+
+  // A table write or a STAGE5 read, then a core reset from offset clk cycles
+  // after the frame's end. The reset has the least length, or lasts until the
+  // next frame (at the least spacing) ends in its first cycle after the reset.
+  task automatic cut_by_core_reset(bit write, bit to_next, int offset, ref int held);
+    int id;
+    int next_id;
+    int header;
+    int value;
+    int next_header;
+    int next_value;
+    int stage_value;
+    int pattern;
+    int quarter;
+    longint frame_end;
+    longint next_end;
+
+    while (ring_queue.size() > 0 || request_queue.size() > 0)
+      @(negedge ring_clk);
+    stage_value = 'h0500 + (offset & 'hFF) + 1;
+    if (write) begin
+      for (int index = 0; index < 3; index++)
+        write_stage(CUT_WORDS[index], CUT_ROWS[1 - held][index]);
+      id = ring_post(1'b1, ADDR_TABLE_WRITE, (TABLE_WEIGHTS << 12) | CUT_ROW);
+      next_id = ring_post(1'b1, ADDR_STAGE + 6, 'h6000 + (offset & 'hFF));
+    end else begin
+      write_register(ADDR_STAGE + 5, stage_value);
+      id = ring_post(1'b0, ADDR_STAGE + 5, 'h1234);
+      next_id = ring_post(1'b0, ADDR_UPPER, 'h4321);
+    end
+    while (!request_edge.exists(id))
+      @(negedge ring_clk);
+    frame_end = clk_cycle_at(request_edge[id] + 3, quarter);
+    next_end = clk_cycle_at(request_edge[id] + FRAME_SPACING + 3, quarter);
+    while (cycle < frame_end + offset - 1)
+      @(negedge clk);
+    rst_n = 1'b0;
+    if (to_next) begin
+      while (cycle < next_end - 1)
+        @(negedge clk);
+    end else
+      clk_idle(4);
+    rst_n = 1'b1;
+    ring_wait(id, header, value);
+    ring_wait(next_id, next_header, next_value);
+
+    if (trace)
+      $display("trace cut %s %s offset %0d: refused %0d, next refused %0d", write ? "write" : "read",
+               to_next ? "to next" : "least", offset, header[10], next_header[10]);
+
+    // the cut access: refused when the reset came first, executed once or not at all
+    if (offset <= 0 && !header[10])
+      fail($sformatf("an access whose frame ended %0d clk cycles after a core reset began was not refused", -offset));
+
+    // the next access
+    if (to_next && !next_header[10])
+      fail("an access whose frame ended in the first clk cycle after a core reset was not refused");
+    if (!to_next && next_header[10])
+      fail($sformatf("an access framed %0d clk cycles after a core reset ended was refused",
+                     next_end - (frame_end + offset + 4)));
+    if (write) begin
+      if (!next_header[10]) begin
+        model.stage[6] = 'h6000 + (offset & 'hFF);
+        model.note_all(cycle);
+      end
+      read_expect(ADDR_STAGE + 6, next_header[10] ? 0 : 'h6000 + (offset & 'hFF));
+      cut_row_read(pattern);
+      if (!header[10] && pattern == held)
+        fail("a table write answered as executed across a core reset left the row as it was");
+      held = pattern;
+    end else begin
+      if (!header[10])
+        check_equal("STAGE5 read answered across a core reset", value, stage_value);
+      if (!next_header[10])
+        check_equal("UPPER read after a core reset", next_value, 'h7FFF);
+      read_expect(ADDR_STAGE + 5, 0);
+    end
+  endtask
+
+  // A write or read of STAGE7 with a ring reset of the least length sampled
+  // first at ring edge offset after the header, then two reads of STAGE7 from
+  // the first frame that the ring takes again. Returns the quarter of the clk
+  // period in which the frame ended.
+  task automatic cut_by_ring_reset(bit write, int offset, int part, output int quarter);
+    int id;
+    int held;
+    int first;
+    int second;
+    int delay;
+    longint header_edge;
+    longint frame_end;
+
+    // the header goes out two edges after the idle cycles, since the queue is empty
+    ring_drain();
+    held = model.stage[7];
+    delay = 0;
+    for (int candidate = 7; candidate >= 0; candidate--) begin
+      void'(clk_cycle_at(ring_cycle + candidate + 2 + 3, quarter));
+      if (quarter == part)
+        delay = candidate;
+    end
+    ring_idle(delay);
+    #1;
+    id = ring_post(write, ADDR_STAGE + 7, held ^ 'h0F0F);
+    abandon(id);
+    while (!request_edge.exists(id))
+      @(negedge ring_clk);
+    header_edge = request_edge[id];
+    frame_end = clk_cycle_at(header_edge + 3, quarter);
+    while (ring_cycle < header_edge + offset - 1)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_idle(4);
+    ring_rst_n = 1'b1;
+    ring_restart();
+    staging_open = 1'b1;
+    read_register(ADDR_STAGE + 7, first);
+    staging_open = 1'b0;
+    if (first != held && (!write || offset <= 3 || first != (held ^ 'h0F0F)))
+      fail($sformatf("STAGE7 reads 0x%04h after a ring reset in a %s of 0x%04h, held 0x%04h", first,
+                     write ? "write" : "read", held ^ 'h0F0F, held));
+    model.stage[7] = first;
+    model.note_all(cycle);
+    read_register(ADDR_STAGE + 7, second);
+    check_equal("STAGE7 read again after a ring reset", second, first);
   endtask
 
   // each reset alone and together, in traffic and at the handshake
@@ -2299,6 +2595,56 @@ module nutmeg_fre_tb;
       ring_restart();
       ring_idle(FRAME_SPACING);
       read_expect(ADDR_STAGE + 8, both ? 0 : 'h0808);
+    end
+
+    // A table write and a read cut by a core reset in each clk cycle from the
+    // frame's end until the answer has reached the ring, and the next frame.
+    begin
+      int held;
+      int refused_writes;
+      cut_row_load(0);
+      held = 0;
+      cut_open = 1'b1;
+      refused_writes = 0;
+      for (int offset = -4; offset <= 56; offset++)
+        for (int variant = 0; variant < 4; variant++) begin
+          int held_before;
+          held_before = held;
+          cut_by_core_reset(variant < 2, variant % 2, offset, held);
+          if (variant < 2 && held == held_before)
+            refused_writes++;
+        end
+      cut_open = 1'b0;
+      $display("resets: 244 accesses cut by a core reset, %0d of 122 table writes not executed", refused_writes);
+    end
+
+    // The same accesses cut by a ring reset at each ring edge from the header
+    // through the handshake, with the frame's end in each quarter of the clk period.
+    begin
+      bit covered [2][16][4];
+      int missing;
+      int quarter;
+      int attempts;
+      write_register(ADDR_STAGE + 7, 'h7A7A);
+      foreach (covered[kind, offset, part])
+        covered[kind][offset][part] = 1'b0;
+      attempts = 0;
+      for (int kind = 0; kind < 2; kind++)
+        for (int offset = 1; offset <= 14; offset++)
+          for (int part = 0; part < 4; part++)
+            if (!covered[kind][offset][part]) begin
+              cut_by_ring_reset(kind == 0, offset, part, quarter);
+              covered[kind][offset][quarter] = 1'b1;
+              attempts++;
+            end
+      missing = 0;
+      foreach (covered[kind, offset, part])
+        if (offset >= 1 && offset <= 14 && !covered[kind][offset][part])
+          missing++;
+      if (missing > 0)
+        fail($sformatf("ring resets across an access missed %0d pairs of ring edge and clk quarter", missing));
+      $display("resets: %0d accesses cut by a ring reset, %0d of 112 pairs of ring edge and clk quarter missed",
+               attempts, missing);
     end
 
     // the engine works again after the resets
@@ -3283,7 +3629,7 @@ module nutmeg_fre_tb;
 
   // watchdog
   initial begin
-    #(500000.0);
+    #(1000000.0);
     $display("ERROR watchdog: run %s still going at %0.1f ns", test_name, $realtime);
     $display("BENCH FAIL watchdog");
     $finish;
