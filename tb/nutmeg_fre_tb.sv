@@ -3365,7 +3365,7 @@ module nutmeg_fre_tb;
     engine_stop();
 
     // A core reset against a load while stopped, from a reset that ends before the
-    // frame does to one that begins well after the load has acted, about 26 clk
+    // frame does to one that begins well after the load has acted, 27 to 29 clk
     // cycles after the frame's end. The reset wins, and a load that reaches the
     // core after the reset has ended is refused.
     loaded = 0;
