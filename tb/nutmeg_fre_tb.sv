@@ -936,7 +936,7 @@ module nutmeg_fre_tb;
         used += 4;
       end
     end
-    if (random_chance(noise_percent)) begin
+    if (random_chance(noise_percent) && !dense_gaps) begin
       int kind;
       int words;
       push_word(1'b0, 0, -1);
