@@ -67,6 +67,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare clusters stand closer together beside the flops of these banks: the
+# registers that the ring writes, and the trigger unit.
+export SPARE_BANKS = u_control.* u_scheduler.credit_q* u_trigger.*
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 

@@ -123,6 +123,15 @@ flow-clock:
 		REPORT_SDC=$(NUTMEG_ROOT)/constraints/func.sdc REPORT_OUT=$(FLOW_WORK)/$(FLOW_STAGE)_clock.txt \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/report_clock.tcl
 
+# spare list of a stage's database, committed as flow/spare_list.txt
+SPARE_LIST ?= $(NUTMEG_FLOW)/spare_list.txt
+
+.PHONY: spare-list
+spare-list:
+	$(ORFS) vars
+	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl SPARE_DB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb SPARE_LIST=$(SPARE_LIST) \
+		$(OPENROAD) -exit -no_init -threads 1 $(NUTMEG_FLOW)/spare_list.tcl
+
 # floorplan and scan targets
 CHECK_FLOORPLAN = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl $(OPENROAD) -exit -no_init -threads 1 \
 	$(NUTMEG_ROOT)/scripts/check_floorplan.tcl

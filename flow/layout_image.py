@@ -13,6 +13,7 @@ styles = {
     "halo": (0xd04040, 5),
     "macro": (0x505050, 0),
     "pin": (0x20a020, 0),
+    "spare": (0xe02080, 0),
 }
 
 layout = db.Layout()

@@ -23,6 +23,8 @@ foreach inst [$block getInsts] {
     }
     if {[$master isBlock]} {
         set kind macro
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
     } elseif {[string match SDFH* [$master getName]]} {
         set kind flop
     } else {

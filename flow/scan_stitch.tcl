@@ -6,6 +6,9 @@
 # different latency needs hold buffers after the tree.
 source $::env(FLOW_DIR)/checks.tcl
 
+# spare clusters first, so that their flops join the chains
+source $::env(FLOW_DIR)/spare_cells.tcl
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
