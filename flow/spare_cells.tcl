@@ -298,10 +298,14 @@ while {[llength $uncovered]} {
     place_cluster $name [expr {$sum_x / $group}] [expr {$sum_y / $group}]
     incr cluster
 
-    # The seed leaves the list even if its cluster landed out of reach.
+    # The seed's group leaves the list with its cluster, also where a
+    # keep-out pushed the cluster out of reach. Otherwise registers inside a
+    # pin-edge strip would stack one cluster after another at its edge.
     set waiting {}
-    foreach point [lrange $uncovered 1 end] {
-        if {![within_reach $point [dict create $name [dict get $centres $name]] $radius]} {
+    set seed [dict create seed [list $seed_x $seed_y]]
+    set landed [dict create $name [dict get $centres $name]]
+    foreach point $uncovered {
+        if {![within_reach $point $seed $radius] && ![within_reach $point $landed $radius]} {
             lappend waiting $point
         }
     }
