@@ -297,6 +297,110 @@ The decoder need not hold ticks back while the engine is stopped or in
 reset. Ticks that arrive then are ignored or dropped as the Nutmeg-FRE
 interface, Slots, states.
 
+Spare cells
+-----------
+
+The block carries clusters of spare cells, so that a small functional fix
+can be made by a metal-only change. Each cluster is one row of abutted
+cells, fixed in place, whose instances are named ``spare_N_ROLE`` after the
+cluster number and the cell's role:
+
+.. list-table::
+   :header-rows: 1
+
+   * - roles
+     - master
+     - inputs
+   * - ``tie_low``, ``tie_high``
+     - TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R
+     - none
+   * - ``inv_0``, ``inv_1``
+     - INVx1_ASAP7_75t_R
+     - tied low
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R
+     - tied low
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2x1_ASAP7_75t_R
+     - tied high
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2x1_ASAP7_75t_R
+     - tied low
+   * - ``and2``, ``aoi21``, ``aoi22``
+     - AND2x2_ASAP7_75t_R, AOI21x1_ASAP7_75t_R, AOI22x1_ASAP7_75t_R
+     - tied high
+   * - ``or2``, ``oai21``, ``oai22``
+     - OR2x2_ASAP7_75t_R, OAI21x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R
+     - tied low
+   * - ``xor2``, ``xnor2``
+     - XOR2x1_ASAP7_75t_R, XNOR2x1_ASAP7_75t_R
+     - tied low
+   * - ``flop_0``, ``flop_1``
+     - SDFHx1_ASAP7_75t_L, the block's scan flop
+     - D tied low, CLK on ``clk``, SE on ``scan_en``
+
+A cluster is 8.80 um long and covers 2.38 um2. The gates' outputs are
+open. Gates, tie cells and tie nets are dont_touch, so that repair and
+buffer removal keep them. The flops are clocked by ``clk`` from the tree
+without a clock gate and are stitched into the scan chains like every
+other flop. They are not dont_touch, because the tree builder stops on a
+dont_touch sink. Spares therefore count in every figure of the block: cells,
+area, SLVT share, gated share, scan chains and power.
+
+Clusters stand on a 24 um grid over the standard-cell rows, and more
+closely beside the flops that the ring writes or that the trigger unit
+holds (``u_control``, the credit register ``u_scheduler.credit_q`` and
+``u_trigger``), so that each of those flops has a cluster within 15 um. No
+cluster lies in a macro's halo or in the strip in front of a macro's pin
+edge. The spare list, flow/spare_list.txt, gives every spare cell with its
+master, place and cluster, and for each bank flop its nearest cluster, the
+distance to it and the number of clusters within 15 um. ECO scripts find
+spares there or by the instance names. ``make spare-list`` writes the list
+from a stage's database (``FLOW_STAGE`` and ``FLOW_VARIANT``). The committed
+list comes from a placed database, so a released layout's list is written
+from its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at placement (``ci`` variant)
+   * - clusters
+     - 44, of which 28 on the grid and 16 beside the banks
+   * - spare cells, area
+     - 836 (88 flops), 104.6 um2, 1.38% of the 7,597 um2 of standard cells
+   * - bank flops, farthest from a cluster
+     - 665, 10.2 um
+   * - bank flops with two to five clusters within 15 um
+     - 629 of 665 (36 have one)
+   * - flops behind clock gates, spares counted
+     - 94.24% (5,221 of 5,540)
+   * - SLVT cells, spares counted
+     - 19.8% of 57,414
+   * - scan chains
+     - 750 or 751 flops on ``clk`` in chains 0 to 6, 288 on ``ring_clk``
+
+A metal-only change takes spare inputs off their tie nets, connects them and
+the open outputs to the logic, and moves no cell, so the base layers, the
+placement and the clock tree stay as released. One cluster serves a fix of
+a few gates and up to two flops, for example:
+
+* a decode term of up to four inputs from the NAND2, NOR2, AOI and OAI gates,
+* a compare of two bits from the XNOR2 and AND2,
+* a two-bit register with a load enable. SDFHx1 has only the inverted output
+  QN, so each flop takes the inverted select of its new and old value at D,
+  which the AOI22 and the OAI22 give with one inverter for the enable.
+
+The spare flops have no reset and no clock gate of their own. A fix that
+needs either builds it into D, because gating the clock would change the
+tree. A spare flop in use stays in its scan chain, and its QN then drives
+the new loads and the next SI.
+
+A change of ECO 1's size, 145 cells placed beside 32 flops, stays an
+insertion ECO, made as ECO 1 was, by cells added among locked cells and
+nets routed again. Its 32 data selects alone would need the AOI22 and OAI22
+of 16 clusters, and 7 clusters lie within 15 um of the threshold flops.
+
 Limits of the views
 -------------------
 

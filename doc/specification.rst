@@ -592,6 +592,16 @@ The centre, where the accumulators and their snapshot path sit, carries a
 placement density screen, because it is the most congested region. Nets from
 west to east cross the macro columns on M5 to M7.
 
+Spare cells take 1 to 2% of the standard-cell area, in clusters of 17
+gates and tie cells and two scan flops (2.38 um2 each). The clusters stand
+on a 24 um grid over the rows and, more closely, beside the flops that the
+ring writes and those of the trigger unit, so that each of these flops has
+a cluster within 15 um. No cluster lies in a macro's halo or in the strip
+in front of a pin edge. The spare flops are on ``clk`` without a clock gate
+and in the scan chains, so they count against the gated share. The
+Nutmeg-FRE integration notes, Spare cells, give the clusters' contents and
+their use.
+
 Signal pins are placed on the west and east edges only, in the orders given
 in the Nutmeg-FRE integration notes. Signals route on M1 to M7.
 
