@@ -7,7 +7,8 @@ Rows O cover ordinary operation, rows L limits, errors and mode changes, and
 rows B the budgets. Rows C are cases found after the plan was fixed, and
 rows R faults of the implementation found after run 11. Rows E are faults
 of the plan of ECO 1 (thresholds loaded while running), fixed in that plan
-before the patch was written. Runs
+before the patch was written, and rows S faults of the plan of release 2.0
+(the re-spin), fixed in that plan before its RTL and scripts were written. Runs
 named by a plusarg (``+test=workload``) are runs of the top-level testbench,
 and directed runs are described by what they do. The table names the
 intended coverage. Results are kept with the run records.
@@ -296,3 +297,57 @@ intended coverage. Results are kept with the run records.
        recorded fallback.
      - Sign-off of ``nutmeg_fre_eco1`` at both corners, and the ECO's run
        record with slack before and after.
+   * - S1
+     - Release 1.2's worst path runs from ``u_bridge.captured[1]`` through
+       the accumulator read's twelve-way select into ``u_control.staging_q``,
+       and the table number and the state bank bit also select read data
+       straight from the frame, so registering only the address compare
+       leaves the path in place.
+     - serious
+     - The frame feeds only decode registers and write data. The factor
+       (one-hot), the table number, the table row, the bank bit and the
+       staging word are decode registers, and the accumulator read takes a
+       second cycle into a register of its own before staging.
+     - ``make flow-captured`` at placement and on the routed block (every
+       endpoint from ``u_bridge.captured`` a decode register or write data,
+       none among the 100 worst); the bench's effect-edge figures (28 or 29
+       ``clk`` edges); the broken copies ``decode_late`` and
+       ``decode_unregistered`` in ``make bench-bad``.
+   * - S2
+     - A spare flop on a tied clock stops the scan stitch, or, created after
+       it, is in no chain and fails the floorplan and scan check, and a later
+       ECO that uses it must add a sink to a frozen clock tree.
+     - serious
+     - Spare flops are created at the start of the scan stitch, clocked by
+       ``clk``, with their scan enable on ``scan_en`` and D tied low, and are
+       stitched into the chains. They carry no dont_touch.
+     - ``make check-floorplan`` (every flop in a chain, spares included);
+       the scan shift simulation of the own checks on the final netlist.
+   * - S3
+     - About 37 clusters at 1% of the cell area leave one or two clusters
+       within 15 um of a register bank, while ECO 1 needed 145 cells beside
+       32 flops, so spares cannot make a change of ECO 1's size metal-only.
+     - moderate
+     - Spares serve small fixes. Clusters are denser beside the registers
+       that the ring writes and the trigger unit, and a change of ECO 1's
+       size stays an insertion ECO, as the integration notes state.
+     - The generated spare list (flow/spare_list.txt) with each bank
+       register's distance to its nearest cluster.
+   * - S4
+     - The plan's margins of +12.8 ps setup and +4.9 ps hold were missed by
+       the releases they came from, and no item acted on the path class that
+       sets setup once the ring paths are gone.
+     - moderate
+     - Release 2.0 holds at least +12.0 ps of setup at SS and +4.5 ps of
+       hold at FF, and its record names the class that then sets setup.
+     - The clean ``make signoff`` of release 2.0 with its worst-path
+       excerpts.
+   * - S5
+     - Release 1.2 was built with an earlier synthesis and cone listing
+       dated forward by hand, so a clean clone of its commit runs a sequence
+       never run.
+     - moderate
+     - One ``make signoff`` from a clean clone of release 1.2's commit,
+       compared item by item with run 17 and its GDS with run 17's.
+     - The rebuild's record under runs/, or the README's statement that
+       release 1.2 is not shown to rebuild.

@@ -466,8 +466,9 @@ with bit 4 set:
 * The pair changes at the edge at which the write's commands take effect:
   the command's slot ``s``, which is the start's or the stop's slot when the
   write carries a start or a stop. Like those, it follows the ring handshake.
-  At the specified clocks it comes 27 to 29 ``clk`` edges after the
-  ``ring_clk`` edge that ends the frame (26 to 28 in release 1.2).
+  At the specified clocks it comes 28 or 29 ``clk`` edges after the
+  ``ring_clk`` edge that ends the frame, one edge later than in release
+  1.2.
 * Thresholds are read only at the trigger compare, in the cycle before the
   trigger registers: the score of slot ``t`` is compared in the cycle after
   edge ``t + LATENCY - 1``. The new pair therefore judges the scores of every

@@ -1,6 +1,6 @@
 # Paths from the ring bridge's captured frame at the slow corner: every
 # endpoint must be a decode flop or a write-data input (CAPTURED_ENDS, a list
-# of instance name patterns), and no such path may rank among the
+# of instance name patterns) or a scan input, and no such path may rank among the
 # CAPTURED_WORST worst endpoints of the block. REPORT_DB, REPORT_SDC,
 # REPORT_TREE, REPORT_OUT and FLOW_VARS as for report_timing.tcl; REPORT_SPEF
 # reads extracted parasitics in place of the placement estimate.
@@ -61,6 +61,9 @@ foreach path $paths {
     set verdict ok
     if {[$end_pin is_top_level_port]} {
         set verdict "not decode"
+    } elseif {[string match */SI $end]} {
+        # the scan chain's next link, timed here because scan_en is left free
+        set verdict scan
     } else {
         set cell [get_full_name [get_cells -of_objects $end_pin]]
         set verdict "not decode"
@@ -71,10 +74,10 @@ foreach path $paths {
             }
         }
     }
-    if {$verdict eq "ok" && $slack <= $bound} {
+    if {$verdict ne "not decode" && $slack <= $bound} {
         set verdict "in worst"
     }
-    if {$verdict ne "ok"} {
+    if {$verdict ne "ok" && $verdict ne "scan"} {
         incr failures
     }
     puts $out [format "%9.1f  %-10s %s" $slack $verdict $end]

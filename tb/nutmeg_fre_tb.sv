@@ -11,7 +11,7 @@ module nutmeg_fre_tb;
   localparam int ERROR_LIMIT = 60;
 
   // clk edges from the ring edge that ends a frame to its command's slot
-  localparam int EFFECT_FIRST = 27;
+  localparam int EFFECT_FIRST = 28;
   localparam int EFFECT_LAST = 29;
   localparam int EFFECT_PROBE = 2 * LATENCY + 8;
 
@@ -3365,7 +3365,7 @@ module nutmeg_fre_tb;
     engine_stop();
 
     // A core reset against a load while stopped, from a reset that ends before the
-    // frame does to one that begins well after the load has acted, 27 to 29 clk
+    // frame does to one that begins well after the load has acted, 28 or 29 clk
     // cycles after the frame's end. The reset wins, and a load that reaches the
     // core after the reset has ended is refused.
     loaded = 0;
