@@ -4,7 +4,7 @@
 #
 # One round: port registers to the mean clock arrival (eco_clock.tcl), then
 # data slew, setup and hold (eco_repair.tcl), and a detailed route of the
-# whole block from the guides. ECO_TRIAL stops the round before routing.
+# changed nets (ECO_ROUTE). ECO_TRIAL stops the round before routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_load.tcl
 eco_load $::env(ECO_IN).odb
@@ -50,12 +50,12 @@ eco_extract $::env(ECO_IN) $::env(ECO_IN)
 eco_constraints
 eco_report "before the ECO"
 
-# every cell's master and place, and every net's pins, to find what the
-# pass changed
+# every cell's master, place and orientation, and every net's pins, to find
+# what the round changed
 set block [ord::get_db_block]
 proc eco_cell {inst} {
     set box [$inst getBBox]
-    return [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
 }
 proc eco_pins {net} {
     set pins {}
@@ -75,6 +75,82 @@ foreach net [$block getNets] {
     }
 }
 
+# new nets, nets whose pins changed, and every net of a new, resized or
+# moved cell
+proc eco_changed_nets {} {
+    global block cells pins
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [eco_pins $net]} {
+            dict set changed $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [eco_cell $inst]} {
+            continue
+        }
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $changed]
+}
+
+# The changed nets take placement estimates (clock wires on M5, as at the
+# tree) and every other net keeps the input's extraction. read_spef drops
+# every parasitic that its file does not hold, so the estimates are written
+# out and merged into the extraction a corner at a time. Run 14's round read
+# the extraction after estimating, and its repair saw no wire on the nets
+# that it had changed.
+proc eco_parasitics {label} {
+    set results $::env(RESULTS_DIR)
+    set changed [eco_changed_nets]
+    set listing [open $results/eco_changed_nets.txt w]
+    puts $listing [join $changed "\n"]
+    close $listing
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement -spef_file $results/eco_estimate.spef
+    foreach corner {slow fast} {
+        set merge [exec python3 $::env(FLOW_DIR)/spef_nets.py merge $results/$::env(ECO_IN).spef \
+            $results/eco_estimate_$corner.spef $results/eco_changed_nets.txt $results/eco_merged_$corner.spef]
+        utl::info FLW 976 "$label, $corner: [lindex [split $merge "\n"] 0]"
+        read_spef -corner $corner $results/eco_merged_$corner.spef
+    }
+    eco_report "$label, [llength $changed] nets estimated"
+}
+
+# Cells that the round neither added, resized nor moved are locked while the
+# new and resized ones are legalised, so that the extraction of the nets
+# around them still holds.
+proc eco_legalise {label} {
+    global block cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [eco_cell $inst]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 984 "$label: [llength $locked] unchanged cells held in place while the rest were legalised"
+}
+
 remove_fillers
 
 # The global router takes the base run's guides, so that it holds a route
@@ -86,40 +162,14 @@ read_guides $::env(RESULTS_DIR)/eco_start.guide
 global_route -start_incremental
 
 source $::env(FLOW_DIR)/eco_clock.tcl
+eco_legalise "clock step"
 
-# The nets that the clock step changed keep placement estimates (clock wires
-# on M5, as at the tree), and every other net its extracted parasitics. The SDC is read again, since the port
-# budgets count from the registers' mean clock arrival.
-set changed {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $pins $name] && [dict get $pins $name] ne [eco_pins $net]} {
-        dict set changed $name 1
-    }
-}
-foreach inst [$block getInsts] {
-    if {[dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] ne [eco_cell $inst]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set changed [$net getName] 1
-            }
-        }
-    }
-}
-set changed [dict keys $changed]
-set listing [open $::env(RESULTS_DIR)/eco_clock_nets.txt w]
-puts $listing [join $changed "\n"]
-close $listing
-exec python3 $::env(FLOW_DIR)/spef_drop_nets.py $::env(RESULTS_DIR)/$::env(ECO_IN).spef \
-    $::env(RESULTS_DIR)/eco_clock_nets.txt $::env(RESULTS_DIR)/eco_kept.spef
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_spef -corner slow $::env(RESULTS_DIR)/eco_kept.spef
-read_spef -corner fast $::env(RESULTS_DIR)/eco_kept.spef
+# The SDC is read again, since the port budgets count from the registers'
+# mean clock arrival.
+eco_parasitics "after the clock step"
 read_sdc $::env(NUTMEG_SDC)
 set_propagated_clock [all_clocks]
-eco_report "after the clock step, [llength $changed] nets estimated"
+eco_report "after the clock step, constraints read again"
 set worst 0.0
 foreach pin [sta::all_registers -clock_pins] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -132,70 +182,32 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "clock"} {
 }
 
 source $::env(FLOW_DIR)/eco_repair.tcl
-
-# Cells that the round neither added, resized nor moved are locked while the
-# new and resized ones are legalised, so that the extracted parasitics of the
-# nets around them still hold.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq [eco_cell $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-utl::info FLW 984 "[llength $locked] unchanged cells held in place while the rest were legalised"
 check_placement -verbose
-eco_report "after repair, estimated where changed"
+orfs_write_db $::env(RESULTS_DIR)/eco_repaired.odb
 
 # a trial stops here, before any routing
 if {[info exists ::env(ECO_TRIAL)]} {
     exit
 }
 
-# Every signal net loses its wires and the detailed route starts again from
-# the guides (the base run's, where the round left a net alone).
-# ECO_ROUTE=changed destroys only the changed nets' wires and routes around
-# the kept ones, whose patches survive because the round extracts in a
-# session of its own. On run 9 that route read 1,584 violations after its
-# first pass and took as long as a whole first pass (29 minutes at 8
-# threads), and stopped in its third pass on DRT-1231, a pin without access
-# point on a net that the round had not touched. It therefore falls back to
-# the whole block when the router stops or leaves violations.
-set edited {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
+# routing
+# ECO_ROUTE=incremental destroys only the changed nets' wires and routes
+# around the kept ones, whose patches survive because the round extracts in
+# a session of its own. A net whose pin the router then finds without access
+# point (DRT-1231, run 9, on a net that the round had not touched) loses its
+# wires too and the route runs again. Where that does not converge, the
+# whole block is routed again from the guides. ECO_ROUTE=whole goes there
+# at once.
+proc eco_destroy_wires {names} {
+    set block [ord::get_db_block]
+    if {$names eq "all"} {
+        set nets [$block getNets]
+    } else {
+        set nets [lmap name $names {$block findNet $name}]
     }
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [eco_pins $net]} {
-        dict set edited $name 1
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq [eco_cell $inst]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set edited [$net getName] 1
-        }
-    }
-}
-proc eco_destroy_wires {block names} {
     set count 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            continue
-        }
-        if {$names ne "all" && ![dict exists $names [$net getName]]} {
+    foreach net $nets {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
             continue
         }
         if {[$net getWire] ne "NULL"} {
@@ -205,26 +217,77 @@ proc eco_destroy_wires {block names} {
     }
     return $count
 }
-set route_all [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "changed"}]
-set rerouted [eco_destroy_wires $block [expr {$route_all ? "all" : $edited}]]
-utl::info FLW 981 "[dict size $edited] nets changed; wires of $rerouted routed signal nets destroyed for rerouting"
 
-global_route -end_incremental
+# The router's error carries only its code, so the pin is read from its
+# own log of the attempt.
+proc eco_route_attempt {args} {
+    set log $::env(REPORTS_DIR)/eco_route_attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route {*}$args}]
+    utl::teeFileEnd
+    if {!$failed} {
+        return ""
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+        return "failed"
+    }
+    return $pin
+}
+
+set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+if {$mode ni {incremental whole}} {
+    utl::error FLW 974 "ECO_ROUTE is $mode, neither incremental nor whole"
+}
 set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
 set drt_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
-file delete -force $drc_report
-set failed [catch {detailed_route {*}$drt_args} message]
-if {!$route_all && ($failed || ![file exists $drc_report] || [file size $drc_report] > 0)} {
-    utl::warn FLW 987 "incremental route [expr {$failed ? "stopped: $message" : "left violations in $drc_report"}]; routing the whole block again"
-    file rename -force $drc_report $::env(REPORTS_DIR)/eco_drc_incremental.rpt
-    set rerouted [eco_destroy_wires $block all]
-    utl::info FLW 981 "wires of all $rerouted routed signal nets destroyed for rerouting"
-    detailed_route {*}$drt_args
-} elseif {$failed} {
-    error $message
-} elseif {!$route_all} {
-    utl::info FLW 989 "incremental route of [dict size $edited] changed nets ended with no violation"
+set rerouted [eco_changed_nets]
+set destroyed [eco_destroy_wires [expr {$mode eq "whole" ? "all" : $rerouted}]]
+utl::info FLW 981 "[llength $rerouted] nets changed; wires of $destroyed routed signal nets destroyed ($mode route)"
+global_route -end_incremental
+
+set converged 0
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    file delete -force $drc_report
+    set pin [eco_route_attempt {*}$drt_args]
+    if {$pin eq ""} {
+        set converged [expr {[file exists $drc_report] && [file size $drc_report] == 0}]
+        break
+    }
+    if {$mode eq "whole" || $pin eq "failed"} {
+        break
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        break
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    utl::warn FLW 952 "detailed route stopped on $pin (DRT-1231); net [$net getName] is rerouted too"
+    lappend rerouted [$net getName]
+    eco_destroy_wires [list [$net getName]]
 }
+if {!$converged && $mode eq "incremental"} {
+    utl::warn FLW 987 "incremental route did not converge after $attempt attempts; routing the whole block again"
+    if {[file exists $drc_report]} {
+        file rename -force $drc_report $::env(REPORTS_DIR)/eco_drc_incremental.rpt
+    }
+    set mode whole
+    utl::info FLW 981 "wires of all [eco_destroy_wires all] routed signal nets destroyed for rerouting"
+    file delete -force $drc_report
+    set pin [eco_route_attempt {*}$drt_args]
+    set converged [expr {$pin eq "" && [file exists $drc_report] && [file size $drc_report] == 0}]
+}
+if {!$converged} {
+    utl::error FLW 975 "the $mode route of the ECO round left violations or stopped, see $drc_report"
+}
+set listing [open $::env(RESULTS_DIR)/eco_rerouted.txt w]
+puts $listing [join [lsort -unique $rerouted] "\n"]
+close $listing
+utl::info FLW 989 "$mode route ended with no violation, [llength [lsort -unique $rerouted]] changed nets"
+
 # antennas as in the flow's own detailed route
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

@@ -46,7 +46,7 @@ ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(NUTMEG_FLOW)/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-ECO_SCRIPTS = $(NUTMEG_FLOW)/eco.tcl $(NUTMEG_FLOW)/eco_load.tcl $(NUTMEG_FLOW)/eco_extract.tcl $(NUTMEG_FLOW)/eco_clock.tcl $(NUTMEG_FLOW)/eco_repair.tcl $(NUTMEG_FLOW)/spef_drop_nets.py \
+ECO_SCRIPTS = $(NUTMEG_FLOW)/eco.tcl $(NUTMEG_FLOW)/eco_load.tcl $(NUTMEG_FLOW)/eco_extract.tcl $(NUTMEG_FLOW)/eco_clock.tcl $(NUTMEG_FLOW)/eco_repair.tcl $(NUTMEG_FLOW)/spef_nets.py \
 	$(NUTMEG_FLOW)/clock_ports.tcl $(NUTMEG_FLOW)/clock_leaves.tcl $(NUTMEG_ROOT)/constraints/nutmeg_fre.sdc
 
 .PHONY: flow-eco
@@ -62,10 +62,19 @@ $(ECO_RESULTS)/eco_start.odb: $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/route.guide $(ECO_RESULTS)/eco_start.guide
 	cp $< $@
 
+# ECO_ROUTE=incremental reroutes only the nets that the round changed, and
+# the whole block where that does not converge; ECO_ROUTE=whole reroutes the
+# whole block from the start. Incremental is the default because the
+# repair is judged on the extraction of the unchanged nets, which only that
+# mode keeps, and because it converged in both of ECO 1's routes (431 and
+# 422 nets, detailed routes of 1 h 8 min and 1 h 15 min at 14 threads,
+# against 1 h 38 min for run 14's whole block).
+ECO_ROUTE ?= incremental
+
 $(ECO_RESULTS)/5_9_eco.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_SCRIPTS)
 	rm -f $@
 	$(ECO_ORFS) run RUN_SCRIPT=$(NUTMEG_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_IN=eco_start ECO_OUT=5_9_eco
+		ECO_IN=eco_start ECO_OUT=5_9_eco ECO_ROUTE=$(ECO_ROUTE)
 	test -s $@
 
 $(ECO_RESULTS)/vt.swaps: $(ECO_RESULTS)/5_9_eco.odb $(NUTMEG_FLOW)/eco_vt.tcl $(NUTMEG_FLOW)/eco_load.tcl
