@@ -22,6 +22,14 @@ proc eco_load {odb} {
         log_cmd source $::env(PLATFORM_DIR)/derate.tcl
     }
     log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
+
+    # The flow's stages apply the dont-use list themselves, and a session
+    # that reads the database directly must do it too. Release 1.1's round
+    # did not, so its repair could take any cell of the kit.
+    if {![env_var_exists_and_non_empty DONT_USE_CELLS]} {
+        utl::error FLW 977 "DONT_USE_CELLS is not set"
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
 }
 
 proc eco_constraints {} {
