@@ -249,7 +249,9 @@ utl::info FLW 981 "[llength $rerouted] nets changed; wires of $destroyed routed 
 global_route -end_incremental
 
 set converged 0
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
+set attempts 0
+while {$attempts < 5} {
+    incr attempts
     file delete -force $drc_report
     set pin [eco_route_attempt {*}$drt_args]
     if {$pin eq ""} {
@@ -265,12 +267,15 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
         break
     }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [lsearch -exact $rerouted [$net getName]] >= 0} {
+        break
+    }
     utl::warn FLW 952 "detailed route stopped on $pin (DRT-1231); net [$net getName] is rerouted too"
     lappend rerouted [$net getName]
     eco_destroy_wires [list [$net getName]]
 }
 if {!$converged && $mode eq "incremental"} {
-    utl::warn FLW 987 "incremental route did not converge after $attempt attempts; routing the whole block again"
+    utl::warn FLW 987 "incremental route did not converge in $attempts attempts; routing the whole block again"
     if {[file exists $drc_report]} {
         file rename -force $drc_report $::env(REPORTS_DIR)/eco_drc_incremental.rpt
     }
