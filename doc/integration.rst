@@ -41,7 +41,9 @@ installed tools. The views are build products and are not committed.
        two files are one extraction, and hold at FF is read with the same RC
        as setup at SS. Sign-off's corners check notes the same.
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - constraints of the ``func`` and ``shift`` modes, one file for each
+       corner (nutmeg_fre_func_slow.sdc, nutmeg_fre_func_fast.sdc and
+       likewise for ``shift``)
    * - pin orders
      - one file for the west edge and one for the east edge
 
@@ -67,6 +69,13 @@ net by a few ps (BUFx2 on ``ring_clk`` at SS: 70.2 ps against 72.4 ps).
 With the constraints' drivers, the models give every port slack of the
 netlist with SPEF within 0.05 ps at SS and FF (release 1.1, ``make
 handoff-check``). The netlist, SPEF and SDC are the exact view.
+
+The port delays of each SDC count from the clock arrival at one reference
+register, the register nearest the mean arrival at that corner. Each file
+is written in a session with only its corner loaded, as sign-off times each
+corner, so that it names the same register as sign-off does there. Read a
+corner's file in that corner's analysis. The arrival at the reference
+register is given for each mode and corner in nutmeg_fre_MODE_CORNER_arrival.tsv.
 
 Pins
 ----

@@ -12,7 +12,9 @@ HANDOFF_VIEWS = nutmeg_fre.gds nutmeg_fre.lef nutmeg_fre.v \
 	nutmeg_fre_slow.lib nutmeg_fre_fast.lib nutmeg_fre_slow_early.lib nutmeg_fre_fast_early.lib \
 	nutmeg_fre_slow_nominal.tsv nutmeg_fre_fast_nominal.tsv nutmeg_fre_slow_target.tsv nutmeg_fre_fast_target.tsv \
 	nutmeg_fre_slow_top.tsv nutmeg_fre_fast_top.tsv nutmeg_fre_slow.spef nutmeg_fre_fast.spef \
-	nutmeg_fre_func.sdc nutmeg_fre_shift.sdc nutmeg_fre_func_arrival.tsv nutmeg_fre_shift_arrival.tsv \
+	nutmeg_fre_func_slow.sdc nutmeg_fre_func_fast.sdc nutmeg_fre_shift_slow.sdc nutmeg_fre_shift_fast.sdc \
+	nutmeg_fre_func_slow_arrival.tsv nutmeg_fre_func_fast_arrival.tsv \
+	nutmeg_fre_shift_slow_arrival.tsv nutmeg_fre_shift_fast_arrival.tsv \
 	pins_west.txt pins_east.txt
 HANDOFF_SESSION = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl NUTMEG_ROOT=$(NUTMEG_ROOT) \
 	HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef HANDOFF_OUT=$(HANDOFF) \
@@ -31,10 +33,11 @@ handoff-views:
 	$(ORFS) vars
 	mkdir -p $(HANDOFF)
 	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	HANDOFF_MODE=abstract HANDOFF_CORNERS=slow $(HANDOFF_SESSION)
-	HANDOFF_MODE=abstract HANDOFF_CORNERS=fast $(HANDOFF_SESSION)
-	HANDOFF_MODE=func HANDOFF_CORNERS="slow fast" $(HANDOFF_SESSION)
-	HANDOFF_MODE=shift HANDOFF_CORNERS="slow fast" $(HANDOFF_SESSION)
+	for corner in slow fast; do \
+		for mode in abstract func shift; do \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_SESSION) || exit 1; \
+		done; \
+	done
 	HANDOFF_CORNER=slow $(HANDOFF_TOP)
 	HANDOFF_CORNER=fast $(HANDOFF_TOP)
 	for corner in slow fast; do \

@@ -1,16 +1,17 @@
+# Every view is written in a session of one corner. With both corners
+# loaded, the fast timing model took the slow clock-to-output, and the
+# constraints took another reference register for the port delays than
+# sign-off's session at that corner (release 1.2's SS read-back, 0.2 ps over
+# its bound).
 source $::env(FLOW_VARS)
-set corners $env(HANDOFF_CORNERS)
+set corner $env(HANDOFF_CORNER)
 set mode $env(HANDOFF_MODE)
-define_corners {*}$corners
-foreach corner $corners {
-    foreach library $env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $library
-    }
+define_corners $corner
+foreach library $env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
 }
 read_db $env(HANDOFF_DB)
-foreach corner $corners {
-    read_spef -corner $corner $env(HANDOFF_SPEF)
-}
+read_spef -corner $corner $env(HANDOFF_SPEF)
 
 set ::clock_tree_built 1
 set sdc_mode $mode
@@ -19,13 +20,7 @@ file mkdir $env(HANDOFF_OUT)
 set out $env(HANDOFF_OUT)/nutmeg_fre
 
 # timing model and abstract
-# Each corner's model takes a session of its own, because with several
-# corners loaded the fast model takes the slow clock-to-output.
 if {$mode eq "abstract"} {
-    if {[llength $corners] != 1} {
-        utl::error FLW 930 "a timing model takes exactly one corner, not {$corners}"
-    }
-    set corner [lindex $corners 0]
     set_clock_latency -source 0 [all_clocks]
 
     # The model's own figures, without the derates as write_timing_model
@@ -88,9 +83,9 @@ if {$mode eq "abstract"} {
                 foreach box [$bpin getBoxes] {
                     set layer [$box getTechLayer]
                     set pitch [$layer getPitch]
-                    set corners [list [expr {[$box xMin] - [$die xMin] - $pitch}] [expr {[$box yMin] - [$die yMin] - $pitch}] \
+                    set edges [list [expr {[$box xMin] - [$die xMin] - $pitch}] [expr {[$box yMin] - [$die yMin] - $pitch}] \
                         [expr {[$box xMax] - [$die xMin] + $pitch}] [expr {[$box yMax] - [$die yMin] + $pitch}]]
-                    dict lappend cuts [$layer getName] [lmap value $corners {expr {round($value * $scale)}}]
+                    dict lappend cuts [$layer getName] [lmap value $edges {expr {round($value * $scale)}}]
                 }
             }
         }
@@ -162,27 +157,25 @@ if {$mode eq "abstract"} {
     }
 } else {
     # constraints of the mode, resolved
-    write_sdc -digits 3 -no_timestamp ${out}_$mode.sdc
+    write_sdc -digits 3 -no_timestamp ${out}_${mode}_$corner.sdc
 
     # insertion delay
     # The port budgets count from the clock arrival at a reference register
     # (the one nearest the mean), so the model's user needs that arrival.
-    set stream [open ${out}_${mode}_arrival.tsv w]
+    set stream [open ${out}_${mode}_${corner}_arrival.tsv w]
     puts $stream "clock\tcorner\treference_pin\tearly_ps\tlate_ps"
     foreach words [list $core $ring] {
         lassign $words -> clock -> pin
         if {$pin eq ""} {
             utl::error FLW 934 "the port budgets of $clock have no reference register"
         }
-        foreach corner $corners {
-            sta::redirect_string_begin
-            report_arrival -scene $corner -digits 3 $pin
-            set report [sta::redirect_string_end]
-            if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
-                utl::error FLW 935 "no rising $clock arrival at [get_full_name $pin]: $report"
-            }
-            puts $stream [join [list $clock $corner [get_full_name $pin] $early $late] "\t"]
+        sta::redirect_string_begin
+        report_arrival -scene $corner -digits 3 $pin
+        set report [sta::redirect_string_end]
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+            utl::error FLW 935 "no rising $clock arrival at [get_full_name $pin]: $report"
         }
+        puts $stream [join [list $clock $corner [get_full_name $pin] $early $late] "\t"]
     }
     close $stream
 
@@ -190,9 +183,7 @@ if {$mode eq "abstract"} {
     # constraints, from the clock edge (model_derate.tcl)
     if {$mode eq "func"} {
         source $env(NUTMEG_ROOT)/flow/model_derate.tcl
-        nutmeg_model::zero_input_delays [lindex $corners 0]
-        foreach corner $corners {
-            nutmeg_model::write ${out}_${corner}_target.tsv $corner target [nutmeg_model::measure $corner edge]
-        }
+        nutmeg_model::zero_input_delays $corner
+        nutmeg_model::write ${out}_${corner}_target.tsv $corner target [nutmeg_model::measure $corner edge]
     }
 }

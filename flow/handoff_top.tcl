@@ -1,6 +1,6 @@
 # Top session of the hand-off, one corner, in sta: the written timing model
 # under a top that only wires its ports out, with the block's func
-# constraints as written for the hand-off (nutmeg_fre_func.sdc) on the top's
+# constraints as written for the hand-off at its corner on the top's
 # ports and without their derates, as the read-back's top times it. It
 # records the delay of each driver of the constraints into the model's
 # lumped pin, which model_derate.py takes in place of the flat netlist's
@@ -69,7 +69,7 @@ link_design nutmeg_fre_top
 # the func constraints, on the top's ports: the port delays lose their
 # reference pins, which lie inside the block, since the input delays are set
 # to zero below and the outputs' are not read here
-set stream [open ${out}_func.sdc r]
+set stream [open ${out}_func_$corner.sdc r]
 set text [string map [list "\\\n" ""] [read $stream]]
 close $stream
 set sdc [file tempfile sdc_path .sdc]

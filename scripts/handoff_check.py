@@ -6,7 +6,9 @@ usage: handoff_check.py --views DIR --database ODB --spef SPEF --config TOML
                         [--modes MODES] [--flat DIR]
 
 CHECKS and MODES are comma-separated subsets of lef,gds,liberty,sdc,timing
-and of func,shift. The timing check compares the models with the flat
+and of func,shift. Each mode has an SDC for each corner, written in a
+session of that corner, and the sdc check reads each in a session of its
+corner, as sign-off does. The timing check compares the models with the flat
 figures that the sdc check leaves in the work folder, or in --flat.
 FLOW_VARS names ORFS's vars.tcl. Every line of the result starts with PASS,
 FAIL or INFO, and the script exits with 1 if any check failed or could not
@@ -181,10 +183,10 @@ class Readback:
             self._liberty[corner] = (warnings_between(text, "liberty"), rows)
         return self._liberty[corner]
 
-    def sdc_clocks(self, mode):
+    def sdc_clocks(self, mode, corner):
         """Each port's clocks in the hand-off SDC, without ports held by case analysis."""
         clocks, held = {}, set()
-        for command in sdc_commands(self.args.views / f"nutmeg_fre_{mode}.sdc"):
+        for command in sdc_commands(self.args.views / f"nutmeg_fre_{mode}_{corner}.sdc"):
             delay = re.match(r"set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]$", command)
             if delay:
                 clocks.setdefault(delay.group(3), set()).add(delay.group(2))
@@ -396,7 +398,7 @@ class Readback:
                 arcs.setdefault((row["name"], row["related"]), set()).add(row["role"])
         needed = {"input": {"setup", "hold"}, "output": {"Reg Clk to Q"}}
         problems, counted = [], Counter()
-        for port, clocks in sorted(self.sdc_clocks("func").items()):
+        for port, clocks in sorted(self.sdc_clocks("func", corner.split("_")[0]).items()):
             direction = expected.get(port)
             if direction not in needed:
                 problems.append(f"{port} has a port delay but is no input or output of the design")
@@ -414,42 +416,64 @@ class Readback:
             report("PASS", f"liberty/{corner}/arcs", f"setup and hold on inputs, clock to output on outputs: {text}")
 
     # sdc
-    def check_sdc(self, mode):
-        text = run_step(self.args, "flat", "sta", HANDOFF_MODE=mode)
+    def check_sdc(self, mode, corner):
+        name = f"sdc/{mode}/{corner}"
+        label = f"{mode}_{corner}"
+        text = run_step(self.args, "flat", "sta", HANDOFF_MODE=mode, HANDOFF_CORNER=corner)
         warnings = warnings_between(text, "sdc")
         if warnings:
-            report("FAIL", f"sdc/{mode}/read", f"{len(warnings)} warnings or errors: {'; '.join(warnings[:3])}")
+            report("FAIL", f"{name}/read", f"{len(warnings)} warnings or errors: {'; '.join(warnings[:3])}")
         else:
-            report("PASS", f"sdc/{mode}/read", f"nutmeg_fre_{mode}.sdc loads in sta on the netlist and SPEF without warnings")
+            report("PASS", f"{name}/read", f"nutmeg_fre_{label}.sdc loads in sta on the netlist and SPEF without warnings")
         annotation = re.search(r"Found (\d+) unannotated drivers\.\n((?: \S+\n)*)", text)
         if not annotation:
             raise Cannot("the flat step reported no parasitic annotation")
         drivers = Counter(re.sub(r"\d+", "N", line.split("/")[0].strip().replace("\\", ""))
                           for line in annotation.group(2).splitlines())
-        kinds = ", ".join(f"{count} {name}" for name, count in drivers.most_common(3))
-        report("INFO", f"sdc/{mode}/spef", f"{annotation.group(1)} drivers without parasitics in the SPEF views ({kinds})")
+        kinds = ", ".join(f"{count} {kind}" for kind, count in drivers.most_common(3))
+        report("INFO", f"{name}/spef", f"{annotation.group(1)} drivers without parasitics in the SPEF view ({kinds})")
 
-        run_step(self.args, "original", "openroad", HANDOFF_MODE=mode)
-        handed = Counter(sdc_commands(self.args.work / f"flat_{mode}.sdc"))
-        original = Counter(sdc_commands(self.args.work / f"original_{mode}.sdc"))
+        run_step(self.args, "original", "openroad", HANDOFF_MODE=mode, HANDOFF_CORNER=corner)
+        handed = Counter(sdc_commands(self.args.work / f"flat_{label}.sdc"))
+        original = Counter(sdc_commands(self.args.work / f"original_{label}.sdc"))
         if handed != original:
             lost = list((original - handed).elements())
             gained = list((handed - original).elements())
-            report("FAIL", f"sdc/{mode}/constraints", f"{len(gained)} commands differ from the block's own constraints, "
+            report("FAIL", f"{name}/constraints", f"{len(gained)} commands differ from the block's own constraints, "
                    f"for example '{(gained or ['none'])[0]}' where they give '{(lost or ['none'])[0]}'")
         else:
             ports = sum(1 for command in handed.elements() if re.match(r"set_(input|output)_delay", command))
-            report("PASS", f"sdc/{mode}/constraints", f"read back and written again, {sum(handed.values())} commands "
+            report("PASS", f"{name}/constraints", f"read back and written again, {sum(handed.values())} commands "
                    f"({ports} port delays) as the block's own constraints write them")
 
-        flat = slack_table(self.args.work / f"flat_{mode}.tsv")
-        own = slack_table(self.args.work / f"original_{mode}.tsv")
+        flat = slack_table(self.args.work / f"flat_{label}.tsv")
+        own = slack_table(self.args.work / f"original_{label}.tsv")
         worst = compare_slacks(flat, own)
         if worst[0] > SAME_PS:
-            report("FAIL", f"sdc/{mode}/timing", f"{worst[1]} differs by {worst[0]:.2f} ps from the block's own constraints")
+            report("FAIL", f"{name}/timing", f"{worst[1]} differs by {worst[0]:.2f} ps from the block's own constraints")
         else:
-            report("PASS", f"sdc/{mode}/timing", f"{len(flat)} port slacks at slow and fast within {SAME_PS} ps "
-                   "of the block's own constraints")
+            report("PASS", f"{name}/timing", f"{len(flat)} port slacks within {SAME_PS} ps of the block's own constraints")
+        self.check_reference(mode, corner)
+
+    def check_reference(self, mode, corner):
+        """The hand-off SDC's port delays count from the registers that sign-off's session at the corner took."""
+        name = f"sdc/{mode}/{corner}/reference"
+        signoff = self.args.signoff.parent / "timing" / mode / CORNERS[corner] / "effective.sdc"
+        if not signoff.exists():
+            report("FAIL", name, f"sign-off wrote no {signoff}")
+            return
+        handed = reference_pins(self.args.views / f"nutmeg_fre_{mode}_{corner}.sdc")
+        used = reference_pins(signoff)
+        if not used:
+            report("FAIL", name, f"{signoff} sets no port delay with a reference pin")
+        elif handed != used:
+            differ = "; ".join(f"{clock} from {', '.join(sorted(handed.get(clock, {'nothing'})))} where sign-off "
+                               f"takes {', '.join(sorted(used.get(clock, {'nothing'})))}"
+                               for clock in sorted(set(handed) | set(used)) if handed.get(clock) != used.get(clock))
+            report("FAIL", name, f"port delays count {differ}")
+        else:
+            pins = "; ".join(f"{clock} from {', '.join(sorted(pins))}" for clock, pins in sorted(used.items()))
+            report("PASS", name, f"port delays count from sign-off's registers at {CORNERS[corner]}: {pins}")
 
     # timing
     def check_timing(self, corner):
@@ -459,7 +483,7 @@ class Readback:
             if row["kind"] == "arc" and row["related"] != "-":
                 related.setdefault(row["name"], set()).add(row["related"])
         arrivals = {}
-        for row in read_table(self.args.views / "nutmeg_fre_func_arrival.tsv"):
+        for row in read_table(self.args.views / f"nutmeg_fre_func_{corner}_arrival.tsv"):
             if row["corner"] == corner:
                 arrivals[row["clock"]] = (float(row["early_ps"]), float(row["late_ps"]))
         clocks = self.func_clocks()
@@ -477,7 +501,7 @@ class Readback:
         # The block's constraints drive the clock ports too, and the arrival
         # that the budgets count from holds that driver's delay, so the model's
         # clock pins are driven alike.
-        lines.extend(self.clock_drivers(clocks))
+        lines.extend(self.clock_drivers(clocks, corner))
         for port, direction in ports:
             if port in clocks or port not in related:
                 continue
@@ -530,7 +554,7 @@ class Readback:
                    f"without arcs in the model: {brief(untimed) or 'none'}")
         self.group_summary(corner, model, budgets)
 
-        flat = slack_table(self.args.flat / "flat_func.tsv")
+        flat = slack_table(self.args.flat / f"flat_func_{corner}.tsv")
         self.check_model(corner, model, flat, budgets)
         self.check_signoff(corner, model, flat)
 
@@ -607,8 +631,8 @@ class Readback:
             report("PASS", f"timing/{corner}/signoff", f"the flat views give the sign-off's worst output slacks within "
                    f"{SIGNOFF_PS:g} ps: " + "; ".join(compared))
 
-    def clock_drivers(self, clocks):
-        path = self.args.views / "nutmeg_fre_func.sdc"
+    def clock_drivers(self, clocks, corner):
+        path = self.args.views / f"nutmeg_fre_func_{corner}.sdc"
         commands = []
         for line in sdc_commands(path):
             if not line.startswith("set_driving_cell"):
@@ -705,6 +729,17 @@ def sdc_commands(path):
     return commands
 
 
+def reference_pins(path):
+    """The reference pins of an SDC's port delays, by clock."""
+    pins = {}
+    for command in sdc_commands(path):
+        delay = re.match(r"set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^}]*)\}\]",
+                         command)
+        if delay:
+            pins.setdefault(delay.group(1), set()).add(delay.group(2))
+    return pins
+
+
 def slack_table(path):
     table = {}
     for row in read_table(path):
@@ -765,8 +800,9 @@ def main():
             for view in (corner, f"{corner}_early"):
                 plan.append((f"liberty/{view}", lambda view=view: readback.check_liberty(view)))
     for mode in modes:
-        if "sdc" in only:
-            plan.append((f"sdc/{mode}", lambda mode=mode: readback.check_sdc(mode)))
+        for corner in CORNERS:
+            if "sdc" in only:
+                plan.append((f"sdc/{mode}/{corner}", lambda mode=mode, corner=corner: readback.check_sdc(mode, corner)))
     for corner in CORNERS:
         if "timing" in only:
             plan.append((f"timing/{corner}", lambda corner=corner: readback.check_timing(corner)))

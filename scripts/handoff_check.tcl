@@ -166,29 +166,27 @@ switch $step {
     }
     flat {
         set mode $env(HANDOFF_MODE)
-        read_corner_libraries {slow fast}
+        set corner $env(HANDOFF_CORNER)
+        read_corner_libraries $corner
         read_verilog $views/nutmeg_fre.v
         link_design nutmeg_fre
-        foreach corner {slow fast} {
-            read_spef -corner $corner $views/nutmeg_fre_$corner.spef
-        }
+        read_spef -corner $corner $views/nutmeg_fre_$corner.spef
         report_parasitic_annotation -report_unannotated
-        marked_read sdc [list read_sdc $views/nutmeg_fre_$mode.sdc]
-        write_sdc -digits 3 -no_timestamp $out/flat_$mode.sdc
-        port_slacks flat_$mode.tsv {slow fast}
+        marked_read sdc [list read_sdc $views/nutmeg_fre_${mode}_$corner.sdc]
+        write_sdc -digits 3 -no_timestamp $out/flat_${mode}_$corner.sdc
+        port_slacks flat_${mode}_$corner.tsv $corner
     }
     original {
         set mode $env(HANDOFF_MODE)
-        read_corner_libraries {slow fast}
+        set corner $env(HANDOFF_CORNER)
+        read_corner_libraries $corner
         read_db $env(HANDOFF_CHECK_DB)
-        foreach corner {slow fast} {
-            read_spef -corner $corner $env(HANDOFF_CHECK_SPEF)
-        }
+        read_spef -corner $corner $env(HANDOFF_CHECK_SPEF)
         set ::clock_tree_built 1
         set ::sdc_mode $mode
         source $env(NUTMEG_ROOT)/constraints/nutmeg_fre.sdc
-        write_sdc -digits 3 -no_timestamp $out/original_$mode.sdc
-        port_slacks original_$mode.tsv {slow fast}
+        write_sdc -digits 3 -no_timestamp $out/original_${mode}_$corner.sdc
+        port_slacks original_${mode}_$corner.tsv $corner
     }
     default {
         puts "handoff_check: no step $step"

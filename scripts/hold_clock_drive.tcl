@@ -1,5 +1,5 @@
 # Worst hold at FF under other drivers of the clock ports
-# Reads the hand-off views (netlist, FF SPEF, func SDC) in sta at the fast
+# Reads the hand-off views (netlist, FF SPEF, FF func SDC) in sta at the fast
 # corner and reports the worst hold slack and the clock arrival at the
 # first pin of each clock net, first with the constraints' own driver
 # (BUFx2_ASAP7_75t_R, 0 ps input slew), then with stronger drivers and
@@ -14,7 +14,7 @@ foreach library $env(FAST_LIB_FILES) {
 read_verilog $views/nutmeg_fre.v
 link_design nutmeg_fre
 read_spef -corner fast $views/nutmeg_fre_fast.spef
-read_sdc $views/nutmeg_fre_func.sdc
+read_sdc $views/nutmeg_fre_func_fast.sdc
 
 proc show {label} {
     set paths [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]

@@ -140,15 +140,27 @@ def libearly_late_output(views):
 
 
 def sdc_changed_output(views):
-    path = views / "nutmeg_fre_func.sdc"
+    path = views / "nutmeg_fre_func_slow.sdc"
     path.write_text(replace_once(path.read_text(), r"set_output_delay 376\.000 (-clock \[get_clocks \{clk\}\] -max .*\[get_ports \{trig_valid\}\])",
                                  r"set_output_delay 300.000 \1"))
 
 
 def sdc_unknown_port(views):
-    path = views / "nutmeg_fre_func.sdc"
+    path = views / "nutmeg_fre_func_slow.sdc"
     with open(path, "a") as stream:
         stream.write("set_input_delay 100.000 -clock [get_clocks {clk}] -max [get_ports {tick_spare}]\n")
+
+
+def sdc_other_reference(views):
+    # the fast session's reference register, as a session with both corners loaded could take it
+    path = views / "nutmeg_fre_func_slow.sdc"
+    text = path.read_text()
+    fast = re.search(r"-clock \[get_clocks \{clk\}\].*?-reference_pin \[get_pins \{([^}]*)\}\]",
+                     (views / "nutmeg_fre_func_fast.sdc").read_text())
+    slow = re.search(r"-clock \[get_clocks \{clk\}\].*?-reference_pin \[get_pins \{([^}]*)\}\]", text)
+    if not fast or not slow or fast.group(1) == slow.group(1):
+        raise SystemExit("handoff_bad: the slow and fast SDCs share their clk reference register")
+    path.write_text(text.replace(slow.group(1), fast.group(1)))
 
 
 # name: alteration, handoff_check options, messages that the check must give
@@ -169,10 +181,12 @@ CASES = {
     "libearly_late_output": (libearly_late_output, ["--only", "timing", "--flat", "GOOD"],
                              [r"FAIL timing/slow/model: .*worst trig_valid hold"]),
     "sdc_changed_output": (sdc_changed_output, ["--only", "sdc,timing", "--modes", "func"],
-                           [r"FAIL sdc/func/constraints", r"FAIL sdc/func/timing: trig_valid setup",
+                           [r"FAIL sdc/func/slow/constraints", r"FAIL sdc/func/slow/timing: trig_valid setup",
                             r"FAIL timing/slow/signoff: trig_valid setup"]),
     "sdc_unknown_port": (sdc_unknown_port, ["--only", "sdc", "--modes", "func"],
-                         [r"FAIL sdc/func/read: .*tick_spare"]),
+                         [r"FAIL sdc/func/slow/read: .*tick_spare"]),
+    "sdc_other_reference": (sdc_other_reference, ["--only", "sdc", "--modes", "func"],
+                            [r"FAIL sdc/func/slow/reference: port delays count clk from"]),
 }
 
 
@@ -195,7 +209,7 @@ def main():
             view.unlink()
         for view in sorted(args.views.resolve().iterdir()):
             (views / view.name).symlink_to(view)
-        broken = {"lef": ["nutmeg_fre.lef"], "gds": [], "lib": ["nutmeg_fre_slow.lib"], "libearly": ["nutmeg_fre_slow_early.lib"], "sdc": ["nutmeg_fre_func.sdc"]}
+        broken = {"lef": ["nutmeg_fre.lef"], "gds": [], "lib": ["nutmeg_fre_slow.lib"], "libearly": ["nutmeg_fre_slow_early.lib"], "sdc": ["nutmeg_fre_func_slow.sdc"]}
         for view in broken[name.split("_")[0]]:
             (views / view).unlink()
             (views / view).write_bytes((args.views / view).read_bytes())
