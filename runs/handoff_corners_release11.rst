@@ -1,0 +1,66 @@
+Hand-off views a corner a session, on release 1.1
+=================================================
+
+The port delays of the project's constraints count from the clock arrival at
+one reference register, the one nearest the mean arrival. With both corners
+loaded, the hand-off session took another register than sign-off's session
+of one corner, so the stand-alone SDC gave port slacks up to 0.7 ps from the
+sign-off's on release 1.1 and 1.2 ps on release 1.2 (runs/handoff_release12.rst).
+The hand-off now writes each mode's SDC and arrival table in a session of
+each corner (nutmeg_fre_func_slow.sdc and so on), and the read-back reads
+each in a session of its corner. A new read-back item compares each SDC's
+reference registers with those of sign-off's effective constraints at that
+corner (timing/MODE/CORNER/effective.sdc beside the report).
+
+``make handoff-views`` and ``make handoff-check`` ran at commit 7ab8298 on
+copies of run 14's released results, against the sign-off of those results
+in run 17's checkout, at 2 threads (11 min 19 s and 11 min 32 s).
+
+.. code-block:: text
+
+   PASS sdc/func/slow/reference: port delays count from sign-off's registers at SS: clk from slice[2].u_slice.projection_sum[30]$_DFFE_PP_/CLK; ring_clk from u_ring.request_payload_q[29]$_DFFE_PP_/CLK
+   PASS sdc/func/fast/reference: port delays count from sign-off's registers at FF: clk from u_trigger.trig_seq_q[29]$_SDFF_PP0_/CLK; ring_clk from u_ring.delay_data[26]$_DFF_P_/CLK
+   FAIL sdc/shift/slow/reference: port delays count clk from u_residual.pipe[14].context_enable$_DFF_P_/CLK where sign-off takes slice[2].u_slice.projection_sum[30]$_DFFE_PP_/CLK; ring_clk from u_ring.input_data[0]$_DFF_P_/CLK where sign-off takes u_ring.request_payload_q[29]$_DFFE_PP_/CLK
+   FAIL sdc/shift/fast/reference: port delays count clk from u_tick.capture_symbol[1]$_DFF_P_/CLK where sign-off takes u_trigger.trig_seq_q[29]$_SDFF_PP0_/CLK; ring_clk from u_ring.input_data[15]$_DFF_P_/CLK where sign-off takes u_ring.delay_data[26]$_DFF_P_/CLK
+   PASS timing/slow/signoff: the flat views give the sign-off's worst output slacks within 1 ps: trig_valid setup 297.5 ps at sign-off, 297.5 flat, 297.5 from the model; scan_out[6] hold 88.6 ps at sign-off, 88.6 flat, 88.6 from the model
+   PASS timing/fast/signoff: the flat views give the sign-off's worst output slacks within 1 ps: trig_valid setup 412.7 ps at sign-off, 412.7 flat, 412.7 from the model; scan_out[6] hold 40.4 ps at sign-off, 40.4 flat, 40.4 from the model
+   handoff_check: 2 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst output slack
+     - sign-off
+     - views of both corners (release 1.1)
+     - views a corner a session
+   * - ``trig_valid`` setup, SS
+     - 297.5 ps
+     - 297.3 ps
+     - 297.5 ps
+   * - ``scan_out[6]`` hold, SS
+     - 88.6 ps
+     - 88.1 ps
+     - 88.6 ps
+   * - ``trig_valid`` setup, FF
+     - 412.7 ps
+     - 412.0 ps
+     - 412.7 ps
+   * - ``scan_out[6]`` hold, FF
+     - 40.4 ps
+     - 39.7 ps
+     - 40.4 ps
+
+Every other item passed, the models among them (no port slack overstated,
+model less flat within 0.05 ps at both corners).
+
+The shift SDCs fail the new item at both corners. With ``scan_en`` held at 1,
+OpenSTA passes no rising clock edge through a clock gate whose test enable
+is 1, so in the hand-off session only the 203 ungated registers of 5,459
+have a clock arrival, and the register nearest their mean is an ungated one.
+Sign-off times the gated registers in shift mode as in func mode and takes
+the same registers in both. The func views, which carry the port budgets
+that the chip's timing uses, match sign-off exactly. The shift views stay a
+listed miss. Their ports have budgets of half the 10 ns shift period, so the
+different reference moves their slack by the two registers' difference in
+mean arrival, 7 to 17 ps on these views. ``make handoff-check-bad`` with the new case for
+the reference item was not run here.

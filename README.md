@@ -122,11 +122,11 @@ KLayout, as installed.
 | `make signoff` | rebuilds to GDS, then runs the whole `signoff run` and the project's own checks on the netlist, side by side; stopped, it resumes from the same build folder |
 | `make bench-bad` | the bench against broken copies of the RTL (tests/bench_cases), each of which it must fail with a named line |
 | `make worst-paths` | excerpts of a sign-off's worst paths (`make worst-paths-bad` feeds it broken reports) |
-| `make handoff` | builds the layout, then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models (a late library for max analysis and an early one for min, with the derates and the top's driver delays), netlist, SS and FF SPEF, stand-alone func and shift SDC, pin orders |
+| `make handoff` | builds the layout, then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models (a late library for max analysis and an early one for min, with the derates and the top's driver delays), netlist, SS and FF SPEF, stand-alone func and shift SDC for each corner, pin orders |
 | `make handoff-views`, `make handoff-check` | the views of an existing run (HANDOFF_RESULTS), and their read-back as an integrator would (LEF size and pin order, the models' ports and arcs in OpenSTA, port timing from the models against the sign-off's figures); `make handoff-check-bad` feeds each read-back check a broken view |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make flow-image`, `make flow-timing`, `make flow-clock` | the layout picture, the worst paths and the clock tree report of a stage |
-| `make flow-eco` | the ECO round on the routed database in the eco variant (port-register and slow clock leaves, slew, setup and hold against extracted parasitics, then a reroute of the whole block and threshold-voltage swaps); `make flow-final` runs it after routing, and its GDS is the released layout |
+| `make flow-eco` | the ECO round on the routed database in the eco variant (port-register and slow clock leaves, slew, setup and hold against extracted parasitics with the changed nets estimated, then a route of the changed nets, or of the whole block with `ECO_ROUTE=whole`, and threshold-voltage swaps); `make flow-final` runs it after routing, and its GDS is the released layout |
 | `make own-checks` | the project's own checks on the released netlist: scan shift through every chain, the four-state run, the power ratios with the operand toggle count, the gated-flop share and the SLVT share (`make checks-bad` runs each on its bad inputs) |
 
 `build/` holds every result and is never committed.
@@ -169,8 +169,10 @@ Closed:
   keep a 10 ps setup margin; run 12's routed block read -5.4 ps before its
   ECO round, against -10.1 ps for run 9.
 - Incremental ECO route (runs/eco_incremental_run9.rst): tried once; it
-  took a whole pass's time for each pass and stopped on DRT-1231, so the
-  round routes the whole block.
+  took a whole pass's time for each pass and stopped on DRT-1231, so
+  releases 1.1 and 1.2 route the whole block in the round. From release 2.0
+  the round routes the changed nets, reroutes a net that stops the router
+  on DRT-1231, and falls back to the whole block.
 - Stop and start rules (doc/interface.rst), with stop and start rounds in
   +test=sweep that four broken RTL copies fail.
 - Own checks on run 14's netlist pass (scan shift, four-state, power ratios,
@@ -230,11 +232,14 @@ Open:
   swaps closed the rest. The worst path is the released ring access decode
   to ``u_control.staging_q[2]`` (+9.5 ps, 12.8 ps in release 1.1), whose
   nets the patch's selects load.
-- Release 1.1's own ECO round (flow/eco.tcl) estimates the changed nets and
-  then reads the released extraction, as ECO 1's stage did up to run 16,
+- Release 1.1's own ECO round (flow/eco.tcl) estimated the changed nets and
+  then read the released extraction, as ECO 1's stage did up to run 16,
   so its repair saw no wire on the nets it had changed. Release 1.1 is
-  signed off on its extracted layout and its scripts stay unedited; the
-  fix (eco/spef_add_nets.py) is in ECO 1's stage only.
+  signed off on its extracted layout. From release 2.0 the round merges
+  the changed nets' estimates into the extraction (flow/spef_nets.py); a
+  trial on run 14 without routing read +15.9 ps of setup and +9.9 ps of
+  hold after repair (runs/eco_round_trial_run14.rst). The round has not
+  been routed with it.
 - Release 1.2's hand-off read-back (`make handoff-check`) fails one item:
   the flat views give ``trig_valid`` setup 1.2 ps and ``scan_out[6]`` hold
   1.1 ps from the sign-off's figures at SS, over the check's 1 ps bound
@@ -243,6 +248,14 @@ Open:
   at the mean clock arrival than the sign-off's SS session does; both
   differences leave the views with less slack than the sign-off. Writing it
   from a session of one corner was not tried (runs/handoff_release12.rst).
+  From release 2.0 each mode's SDC is written, and read back, in a session
+  of each corner, and the read-back holds its reference registers to the
+  sign-off's at that corner. On release 1.1's layout the func SDCs take
+  sign-off's registers at SS and FF, and the flat views give the sign-off's
+  worst output slacks to 0.1 ps. The shift SDCs do not, and that item
+  fails at both corners: with ``scan_en`` held at 1, OpenSTA passes no
+  clock through a gate whose test enable is 1, so the hand-off session
+  takes an ungated register (runs/handoff_corners_release11.rst).
   `make handoff-check-bad` still refuses every broken view.
 - Release 1.2 was built in run 14's checkout brought forward, not from a
   clean clone: the patched synthesis and the cone listing of an earlier
@@ -260,9 +273,11 @@ Open:
   values again at its next edge, so only the equivalence proof covers that
   part of review finding E1.
 - Release 1.1's own ECO round uses HB4xp67 hold buffers (281), which the
-  flow's dont-use list excludes from synthesis and placement (the ECO
+  flow's dont-use list excluded from synthesis and placement (the ECO
   sessions read the database without that list). ECO 1's stage may use the
-  same cell, but run 17 needed none.
+  same cell, but run 17 needed none. From release 2.0 the list leaves
+  HB4xp67 out, with its reason in flow/flow.mk, and the ECO sessions apply
+  it.
 
 - Release 1.1 was not rebuilt from a fresh clone of commit 2078de6. Its
   flow is commit 707982e's, which run 14 built from a clean clone; the
