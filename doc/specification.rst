@@ -491,6 +491,15 @@ stitches each chain by location from west to east. The flow's own scan
 replacement is not used because it fails on the ASAP7 library. The chains
 shift at 10 ns with ``scan_en`` at 1. Macro contents are not scanned.
 
+``scan_en`` reaches about 5,500 scan-enable and clock-gate test pins through
+a buffer tree that the flow plans after global placement, in place of the
+resizer's own buffering. The pins are split into groups of at most 48 pins
+within 40 um (width plus height), each driven by a BUFx6f at its centre. The
+group buffers are grouped in the same way under BUFx12f trunk buffers, and
+one BUFx16f at the centre of the trunk is fed from the port buffer. The
+worst slew at SS on these pins must stay within 300 ps. Release 1.1's
+resizer-built tree read 318 ps against the library's 320 ps.
+
 Power
 -----
 

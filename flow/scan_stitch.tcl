@@ -219,5 +219,7 @@ if {$port_buffers} {
 }
 utl::info FLW 945 "$port_buffers scan_out port buffers added"
 
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+
 estimate_parasitics -placement
 check_timing_constraints

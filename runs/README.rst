@@ -231,6 +231,7 @@ its broken copies), worst_paths_release11.rst and worst_paths_release12.rst
 (the worst setup and hold paths of releases 1.1 and 1.2, generated from
 their sign-off reports), handoff_release12.rst (release 1.2's hand-off
 views read back), eco_round_trial_run14.rst (the ECO round's repair with
-the changed nets estimated, on run 14's routed database) and
-handoff_corners_release11.rst (hand-off views written and
+the changed nets estimated, on run 14's routed database),
+scan_enable_tree_run14.rst (the planned ``scan_en`` tree on run 14's
+placement) and handoff_corners_release11.rst (hand-off views written and
 read a corner a session, on release 1.1's layout).
