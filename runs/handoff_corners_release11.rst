@@ -55,12 +55,21 @@ model less flat within 0.05 ps at both corners).
 
 The shift SDCs fail the new item at both corners. With ``scan_en`` held at 1,
 OpenSTA passes no rising clock edge through a clock gate whose test enable
-is 1, so in the hand-off session only the 203 ungated registers of 5,459
-have a clock arrival, and the register nearest their mean is an ungated one.
-Sign-off times the gated registers in shift mode as in func mode and takes
-the same registers in both. The func views, which carry the port budgets
+is 1, so in the hand-off session only 203 ``clk`` registers (of 5,459
+registers in all) have a clock arrival, and the register nearest their mean
+is an ungated one. Sign-off's shift sessions take the same registers as its
+func sessions. The func views, which carry the port budgets
 that the chip's timing uses, match sign-off exactly. The shift views stay a
 listed miss. Their ports have budgets of half the 10 ns shift period, so the
 different reference moves their slack by the two registers' difference in
-mean arrival, 7 to 17 ps on these views. ``make handoff-check-bad`` with the new case for
-the reference item was not run here.
+mean arrival, 7 to 17 ps on these views.
+
+``make handoff-check-bad`` refused all thirteen broken views (17 min 19 s).
+Its new case writes the FF session's ``clk`` register into the SS func SDC,
+as a session with both corners loaded could take it:
+
+.. code-block:: text
+
+   FAIL sdc/func/slow/constraints: 294 commands differ from the block's own constraints, ...
+   FAIL sdc/func/slow/timing: scan_in[0] hold at slow differs by 1.28 ps from the block's own constraints
+   FAIL sdc/func/slow/reference: port delays count clk from u_trigger.trig_seq_q[29]$_SDFF_PP0_/CLK where sign-off takes slice[2].u_slice.projection_sum[30]$_DFFE_PP_/CLK
