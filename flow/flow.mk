@@ -11,13 +11,12 @@ OPENROAD ?= openroad
 
 # DFFHQx4 has no scan twin, and the platform's own list would overwrite one
 # set in config.mk. SDF is left usable so that repair can size scan flops.
-# The platform's *xp*_ASAP7* is written out by drive strength so that
-# HB4xp67 stays usable as the hold buffer. Release 1.1's ECO round put in
-# 281 of them, ECO 1's stage took it as its hold cell, and releases 1.1 and
-# 1.2 passed DRC and LVS with it. The other HB delay cells stay barred.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
-	INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
-	HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* ICG* DFFHQx4*
+# The HB delay cells stay barred, hold buffers included. With HB4xp67 taken
+# off this list, timing-driven global placement put in 153 of them as
+# ordinary repair buffers, where a delay cell costs setup. The ECO round's
+# hold repair therefore uses plain buffers, as the rest of the flow does
+# (363 BUFx2 in place of 282 HB4xp67 on run 14, for the same slack).
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # ORFS's own makefile is not safe to run in parallel, so its stages run one
 # at a time even under make -j.

@@ -10,11 +10,14 @@ a corner at a time, merges the changed and new nets' sections into the
 extraction (flow/spef_nets.py, the method of ECO 1's stage) and reads the
 merged file. The merge runs again after each repair step, once the new
 cells are legalised. The sessions also apply the flow's dont-use list,
-which now leaves HB4xp67 usable.
+which release 1.1's round never read.
 
-The trial ran the round (commit 2cf1212's scripts with the dont-use list of
-de1bd62) on a copy of run 14's routed database, without routing
-(``ECO_TRIAL=1``), at 2 threads. It took 15 minutes.
+The trials ran the round (commit 2cf1212's scripts with the sessions'
+dont-use list of de1bd62) on a copy of run 14's routed database, without
+routing (``ECO_TRIAL=1``), at 2 threads, once with HB4xp67 taken off the
+list and once with the flow's list as it stands. Each took 15 minutes. The
+lines below are the first trial's. The second read the same slacks at
+every step.
 
 .. code-block:: text
 
@@ -53,17 +56,28 @@ de1bd62) on a copy of run 14's routed database, without routing
      - +12.0 ps
      - +9.9 ps
      - +4.9 ps
-   * - HB4xp67 in the database
-     - 281 (released)
-     - 282
+   * - hold buffers put in by the round
+     - 281 HB4xp67 (released)
+     - 282 HB4xp67, or 363 BUFx2 with the delay cells barred
      -
 
 With the new nets estimated, the clock step's delay buffers move the
 trigger registers' clock later, as the routed extraction later showed, and
 the repair works from a worse hold. Hold repair stopped at its 12 ps margin
 on its own incremental estimates, and read 9.9 ps once the merge was read
-again. No cell of the kit other than HB4xp67 entered through the relaxed
-list.
+again.
+
+Hold buffers
+------------
+
+With HB4xp67 taken off the dont-use list, the round's hold repair took it
+as release 1.1's had, and no other cell of the kit came in. But the list
+serves every stage: a ``make flow-place`` in variant sepl with that list
+put 153 HB4xp67 into the placed block, all of them from timing-driven
+global placement's repair of long nets, where a delay cell only costs
+setup. HB4xp67 therefore stays barred, and the round's hold repair uses
+BUFx2: 363 of them in place of 282 HB4xp67, 81 cells more, for the same
++9.9 ps of hold and +15.9 ps of setup.
 
 The trial did not route, so the extracted slack of this round is not known.
 Neither mode of the route (``ECO_ROUTE``) was run on it. Their paths through

@@ -1,5 +1,5 @@
-Scan-enable tree, trial on run 14's placement
-=============================================
+Scan-enable tree, trials on run 14's placement
+==============================================
 
 Release 1.1 left the buffering of ``scan_en`` to the resizer: timing-driven
 global placement kept 172 buffers on it, and routed, the worst scan-enable
@@ -61,6 +61,15 @@ tree, and the floorplan and scan check passed on the result (5,452 of
 Read as in the trials above, the worst scan-enable slew at SS was 137.0 ps,
 at ``u_residual.factor_sum[14]/SE``, and no pin of the block broke a slew
 or capacitance limit.
+
+A whole ``make flow-place FLOW_VARIANT=sepl`` at 2 threads (28 min 35 s,
+synthesis to placement of this checkout) then ran the hook in place. It took
+out 170 buffers and built 159 leaves (at most 44 pins), 21 and 8 trunk
+buffers and the root. The worst scan-enable slew at SS read 139.0 ps at
+placement estimates (``u_tick.capture_seq[25]/SE``), no pin broke a slew or
+capacitance limit, and the floorplan and scan check passed. That run had
+HB4xp67 off the dont-use list, which left the tree alone but is why the
+list keeps it (runs/eco_round_trial_run14.rst).
 
 The routed slew of the planned tree, and the hold repair that the clock
 tree stage may put in front of scan-enable pins, are not known until a full

@@ -275,9 +275,11 @@ Open:
 - Release 1.1's own ECO round uses HB4xp67 hold buffers (281), which the
   flow's dont-use list excluded from synthesis and placement (the ECO
   sessions read the database without that list). ECO 1's stage may use the
-  same cell, but run 17 needed none. From release 2.0 the list leaves
-  HB4xp67 out, with its reason in flow/flow.mk, and the ECO sessions apply
-  it.
+  same cell, but run 17 needed none. From release 2.0 the ECO sessions
+  apply the list, and HB4xp67 stays on it, since with it taken off, global
+  placement used it as an ordinary repair buffer (153 in a placed block).
+  The round's hold repair on run 14 then puts in 363 BUFx2 in place of 282
+  HB4xp67 for the same slack (runs/eco_round_trial_run14.rst).
 
 - Release 1.1 was not rebuilt from a fresh clone of commit 2078de6. Its
   flow is commit 707982e's, which run 14 built from a clean clone; the
