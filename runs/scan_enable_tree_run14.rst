@@ -69,7 +69,12 @@ buffers and the root. The worst scan-enable slew at SS read 139.0 ps at
 placement estimates (``u_tick.capture_seq[25]/SE``), no pin broke a slew or
 capacitance limit, and the floorplan and scan check passed. That run had
 HB4xp67 off the dont-use list, which left the tree alone but is why the
-list keeps it (runs/eco_round_trial_run14.rst).
+list keeps it (runs/eco_round_trial_run14.rst). Run again with the list as
+it stands (variant sepl2, 29 min 47 s), the hook took out 174 buffers and
+put in 185, the worst scan-enable slew at SS read 136.0 ps
+(``slice[1].u_slice.factor[0].snapshot[14]/SE``), the resize step found no
+slew violation, no HB cell was placed, and the floorplan and scan check
+passed.
 
 The routed slew of the planned tree, and the hold repair that the clock
 tree stage may put in front of scan-enable pins, are not known until a full
