@@ -1,0 +1,105 @@
+Release 2.0 at placement: runs 19 and 20
+========================================
+
+Release 2.0 registers the ring access decode (the specification's register
+ring and control section). Runs 19 and 20 placed it with ``make flow-place
+FLOW_THREADS=14``, beside release 1.2's rebuild (run 18, also at 14 threads),
+to judge the RTL change before the whole flow. Run 19 is commit a42d152 (the
+registered decode, no spare cells, the scan-enable tree of the resizer).
+Run 20 is commit dcb0800, with the spare clusters created at the start of the
+scan stitch. Neither has the planned scan-enable tree, which landed after
+them (runs/scan_enable_tree_run14.rst).
+
+Paths from the captured frame
+-----------------------------
+
+``make flow-captured`` reports every endpoint of a path from
+``u_bridge.captured`` at SS with placement parasitics. On run 14's placement
+(release 1.1) it fails as it must: of 902 endpoints, 610 are neither decode
+registers nor write data nor scan inputs (the tick unit's state-port enables,
+the table requests, the read data and the accumulators), and the worst,
+13.6 ps on ``u_tick.state_write_clock_enable_even_q``, ranks among the block's
+100 worst endpoints (endpoint 100 at 59.5 ps).
+
+.. code-block:: text
+
+   report_captured: FAIL 610 endpoints from u_bridge.captured are not decode flops or write data, or rank among the 100 worst
+        13.6  not decode u_tick.state_write_clock_enable_even_q$_DFF_P_/D
+        83.4  not decode u_tick.state_read_clock_enable_even_q$_DFF_P_/D
+       109.3  ok         u_control.staging_q[39]$_SDFFE_PP0P_/D
+
+The check judges an endpoint by its register's name, so a path that reaches
+a write-data register through a select would pass it as write data. Such a
+path is held only by the bound on the 100 worst endpoints.
+
+On run 20 it passes: 349 endpoints, 316 of them decode registers or write
+data and 33 scan inputs (the next link of a chain, timed at placement
+because the flow leaves ``scan_en`` free). The worst is 437.6 ps, where
+endpoint 100 of the block reads 26.6 ps.
+
+.. code-block:: text
+
+   report_captured: PASS 349 endpoints from u_bridge.captured, all decode flops or write data, none among the 100 worst
+   worst endpoint -61.3 ps, endpoint 100 of the block 26.6 ps
+       437.6  ok         u_control.select_tick_count$_DFF_P_/D
+       442.2  ok         u_control.select_sweep_count$_DFF_P_/D
+       442.7  ok         u_control.stopped_only$_DFF_P_/D
+
+Worst paths
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - at placement, SS, placement parasitics
+     - run 14 (release 1.1)
+     - run 19
+     - run 20
+   * - worst setup
+     - +11.4 ps (endpoint 100: 59.5 ps)
+     - -61.5 ps
+     - -61.3 ps
+   * - setup TNS
+     - not read
+     - -751.2 ps
+     - -716.0 ps
+   * - worst hold at FF (before hold repair)
+     - not read
+     - -9.3 ps
+     - -8.7 ps
+   * - design area, utilization
+     - not read
+     - 12,398 um2, 52%
+     - 12,519 um2, 53%
+
+Both runs miss in one class, the return broadcast of the projection unit:
+
+.. code-block:: text
+
+   -61.3  15  u_projection.return_centre[] -> slice[].u_slice.projection_sum[]
+   -38.5  11  u_projection.return_centre[] -> slice[].u_slice.projection_carry[]
+   -26.7   1  slice[].u_slice.product[] -> slice[].u_slice.factor[].accumulator[]
+
+In run 19 the path runs through an inverter of fanout 7 (106.7 ps) and a
+BUFx2 of the placer's repair with fanout 17 (165.2 ps) before thirteen gates
+of the slice's adder. The change did not touch this logic. The class is set
+by the buffering that the timing-driven placement left on a net that fans out
+to all six slices, and the tree stage's repair sizes such buffers, so the
+whole flow continues from this placement (run 21) rather than changing the
+floorplan. Whether the repair recovers it is read at the tree stage.
+
+Spare cells
+-----------
+
+Run 20 created 50 clusters (28 on the grid, 22 beside 765 bank registers,
+the decode registers among them), 950 cells and 118.8 um2, with flops of
+SDFHx1_ASAP7_75t_L. The stitch chained 5,652 flops, the spare flops among
+them, in seven ``clk`` chains of 766 or 767 and one ``ring_clk`` chain of
+288. The picture shows the clusters in magenta, on the grid and densest
+around the control unit.
+
+.. image:: images/release20_run20_place.png
+
+Not judged at placement: the congestion map (global routing did not run),
+the scan-enable tree of the flow (not in these commits) and hold after the
+tree.
