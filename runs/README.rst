@@ -208,6 +208,50 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - 176 added, 69 removed, 0 moved; 838 nets rerouted
      - 7,710.2
      - eco1_run.rst, eco1_run17_signoff.txt
+   * - 18
+     - 6
+     - release 1.2's rebuild, `make signoff` in a clean clone of commit bf04323 (14 threads): detailed routing of the release 1.1 layout, identical to run 14 (420,861 um, 625,791 vias); the ECO round was under way at this commit
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - rebuild_release12.rst
+   * - 19
+     - 6
+     - release 2.0, registered decode, no spare cells (commit a42d152, 14 threads): global and detailed placement
+     - -61.5
+     - -751.2
+     - -9.3 at FF (before hold repair)
+     - not routed
+     - not routed
+     - 53,263
+     - 7,124.9
+     - release20_place.rst
+   * - 20
+     - 6
+     - release 2.0 with spare clusters (commit dcb0800, 14 threads): global and detailed placement
+     - -61.3
+     - -716.0
+     - -8.7 at FF (before hold repair)
+     - not routed
+     - not routed
+     - 54,219 (950 spares)
+     - 7,245.6 (118.8 spares)
+     - release20_place.rst
+   * - 21
+     - 6
+     - release 2.0, `make signoff` in a clean clone of commit 56aeb21 (14 threads), the scan-enable tree in: the tree (placement parasitics); global routing was under way at this commit
+     - +10.0 after the tree (-62.1 at placement)
+     - 0
+     - +9.2 at FF after hold repair
+     - not routed
+     - not routed
+     - 58,576 (950 spares)
+     - 7,830.8 (118.8 spares)
+     - release20_place.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement
@@ -233,5 +277,7 @@ their sign-off reports), handoff_release12.rst (release 1.2's hand-off
 views read back), eco_round_trial_run14.rst (the ECO round's repair with
 the changed nets estimated, on run 14's routed database),
 scan_enable_tree_run14.rst (the planned ``scan_en`` tree on run 14's
-placement) and handoff_corners_release11.rst (hand-off views written and
-read a corner a session, on release 1.1's layout).
+placement), handoff_corners_release11.rst (hand-off views written and
+read a corner a session, on release 1.1's layout), release20_place.rst
+(release 2.0 at placement, runs 19 to 21) and rebuild_release12.rst
+(release 1.2's rebuild, run 18).

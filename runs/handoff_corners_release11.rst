@@ -73,3 +73,20 @@ as a session with both corners loaded could take it:
    FAIL sdc/func/slow/constraints: 294 commands differ from the block's own constraints, ...
    FAIL sdc/func/slow/timing: scan_in[0] hold at slow differs by 1.28 ps from the block's own constraints
    FAIL sdc/func/slow/reference: port delays count clk from u_trigger.trig_seq_q[29]$_SDFF_PP0_/CLK where sign-off takes slice[2].u_slice.projection_sum[30]$_DFFE_PP_/CLK
+
+A second attempt chose the reference registers before ``scan_en`` is held,
+by moving the case analysis below ``at_mean_arrival`` in the block's
+constraints, so that the shift session would rank every register as the func
+session does. The shift session then named sign-off's register, but the
+register sits behind a clock gate, and with ``scan_en`` held at 1 the same
+session found no rising arrival at it, so the SDC's port delays would count
+from a pin that a stock OpenSTA session cannot time:
+
+.. code-block:: text
+
+   [ERROR FLW-0935] no rising clk arrival at slice[2].u_slice.projection_sum[30]$_DFFE_PP_/CLK: (clk v) r ---:--- f 5326.612:5383.140
+
+Sign-off's shift sessions time such registers because sign-off reads its own
+copies of the sequential Liberty. A shift SDC written for an integrator's
+OpenSTA must name a register that OpenSTA clocks in shift mode, so the change
+was taken back and the shift reference items stay a listed miss.

@@ -100,6 +100,41 @@ around the control unit.
 
 .. image:: images/release20_run20_place.png
 
+Run 21 at the tree
+------------------
+
+Run 21 is ``make signoff FLOW_THREADS=14`` from a clean clone of commit
+56aeb21, the first with the planned scan-enable tree. Its placement reads as
+run 20's: -62.1 ps in the same class, and ``make flow-captured`` passes (349
+endpoints, none among the 100 worst). The tree builds the planned
+``scan_en`` tree from the stitch hook (5,761 pins, 166 resizer buffers taken
+out, 158 leaf buffers of at most 46 pins, 18 and 8 trunk buffers).
+
+The tree stage's repair, with a 10 ps setup and hold margin, took setup
+from -83.5 ps to the margin (run 14: from -62.1 ps) and left 2,797 hold
+buffers in the database, all BUFx2 (run 14: 2,528). On its database, with
+propagated clocks and placement parasitics:
+
+.. code-block:: text
+
+   slow: setup wns 10.0 ps, tns 0.0 ps; hold wns 20.7 ps, tns 0.0 ps
+   fast: setup wns 265.3 ps, tns 0.0 ps; hold wns 9.2 ps, tns 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - run 14
+     - run 21
+   * - cells (tap cells and macros excluded)
+     - 57,337
+     - 58,576, of which 950 spares
+   * - cell area
+     - 7,633.7 um2
+     - 7,830.8 um2, of which 118.8 um2 spares
+
+Run 21 had not reached global routing when this record was written.
+
 Not judged at placement: the congestion map (global routing did not run),
 the scan-enable tree of the flow (not in these commits) and hold after the
 tree.
