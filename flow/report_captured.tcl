@@ -4,19 +4,7 @@
 # CAPTURED_WORST worst endpoints of the block. REPORT_DB, REPORT_SDC,
 # REPORT_TREE, REPORT_OUT and FLOW_VARS as for report_timing.tcl; REPORT_SPEF
 # reads extracted parasitics in place of the placement estimate.
-source $::env(FLOW_VARS)
-define_corners {*}$env(CORNERS)
-foreach corner $env(CORNERS) {
-    foreach library $env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $library
-    }
-}
-read_db $env(REPORT_DB)
-
-set ::clock_tree_built $env(REPORT_TREE)
-read_sdc $env(REPORT_SDC)
-source $env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] report_load.tcl]
 if {[info exists env(REPORT_SPEF)] && $env(REPORT_SPEF) ne ""} {
     foreach corner $env(CORNERS) {
         read_spef -corner $corner $env(REPORT_SPEF)

@@ -2,18 +2,7 @@
 # REPORT_DB, REPORT_SDC, REPORT_OUT and FLOW_VARS in, REPORT_PARASITICS
 # (placement or global_routing) optional. Late arrivals are the slow corner's,
 # early ones the fast corner's.
-source $::env(FLOW_VARS)
-define_corners {*}$env(CORNERS)
-foreach corner $env(CORNERS) {
-    foreach library $env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $library
-    }
-}
-read_db $env(REPORT_DB)
-set ::clock_tree_built 1
-read_sdc $env(REPORT_SDC)
-source $env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] report_load.tcl]
 set parasitics placement
 if {[info exists env(REPORT_PARASITICS)] && $env(REPORT_PARASITICS) ne ""} {
     set parasitics $env(REPORT_PARASITICS)

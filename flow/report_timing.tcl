@@ -3,20 +3,7 @@
 # with FLOW_VARS for the libraries. Endpoints under REPORT_MARGIN ps of slack
 # (default 0) are summed by start and end register, with bit indices
 # dropped, so that each RTL stage shows once.
-source $::env(FLOW_VARS)
-define_corners {*}$env(CORNERS)
-foreach corner $env(CORNERS) {
-    foreach library $env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $library
-    }
-}
-read_db $env(REPORT_DB)
-
-# after the tree, clocks propagate and port budgets count from the mean arrival
-set ::clock_tree_built $env(REPORT_TREE)
-read_sdc $env(REPORT_SDC)
-source $env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] report_load.tcl]
 estimate_parasitics -placement
 set out [open $env(REPORT_OUT) w]
 
