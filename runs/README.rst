@@ -243,11 +243,11 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - release20_place.rst
    * - 21
      - 6
-     - release 2.0, `make signoff` in a clean clone of commit 56aeb21 (14 threads), the scan-enable tree in: the tree (placement parasitics); global routing was under way at this commit
-     - +10.0 after the tree (-62.1 at placement)
+     - release 2.0, `make signoff` in a clean clone of commit 56aeb21 (14 threads), the scan-enable tree in: global routing; detailed routing was under way at this commit
+     - +10.2 after global routing's repair (+10.0 after the tree, -62.1 at placement)
      - 0
-     - +9.2 at FF after hold repair
-     - not routed
+     - +9.2 at FF after the tree's hold repair
+     - 0
      - not routed
      - 58,576 (950 spares)
      - 7,830.8 (118.8 spares)

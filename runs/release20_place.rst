@@ -133,7 +133,11 @@ propagated clocks and placement parasitics:
      - 7,633.7 um2
      - 7,830.8 um2, of which 118.8 um2 spares
 
-Run 21 had not reached global routing when this record was written.
+Global routing of run 21 ended with no overflow, at 22.7% of the routing
+resources (run 14: 23.9%, M7 0.6% against 1.7%). Its repair, with the same
+margins, took setup from -62.1 ps to +10.2 ps on the global-route
+parasitics (run 14: from -85.7 ps) and hold to +10.0 ps. Detailed routing
+was under way when this record was written.
 
 Not judged at placement: the congestion map (global routing did not run),
 the scan-enable tree of the flow (not in these commits) and hold after the
