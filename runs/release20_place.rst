@@ -139,6 +139,11 @@ margins, took setup from -62.1 ps to +10.2 ps on the global-route
 parasitics (run 14: from -85.7 ps) and hold to +10.0 ps. Detailed routing
 was under way when this record was written.
 
+``make check-gated`` on run 21's global-route database counts the decode
+and spare flops: 5,318 of 5,652 flops behind 100 clock gates, 94.09%
+(release 1.1: 95.76%, 5,221 of 5,452). The ungated ones are 306 flops on
+``clk``, the 100 spare flops among them, and 28 on ``ring_clk``.
+
 Not judged at placement: the congestion map (global routing did not run),
 the scan-enable tree of the flow (not in these commits) and hold after the
 tree.

@@ -86,8 +86,9 @@ setup, -61.3 ps, is in the projection unit's return broadcast, which the
 change does not touch. Run 21 (`make signoff FLOW_THREADS=14` from a clean
 clone of commit 56aeb21) took it through the tree (setup +10.0 ps and hold
 +9.2 ps at FF with placement parasitics) and global routing (no overflow,
-setup +10.2 ps after repair); its detailed routing was under way at this
-commit.
+setup +10.2 ps after repair), with 94.09% of its flops gated, the decode
+and spare flops counted (`make check-gated` on the global-route database);
+its detailed routing was under way at this commit.
 
 ![release 2.0, run 20 at placement: spare clusters in magenta](runs/images/release20_run20_place.png)
 
