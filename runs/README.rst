@@ -243,7 +243,7 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - release20_place.rst
    * - 21
      - 6
-     - release 2.0, `make signoff` in a clean clone of commit 56aeb21 (14 threads), the scan-enable tree in: global routing; detailed routing was under way at this commit
+     - release 2.0, `make signoff` in a clean clone of commit 56aeb21 (14 threads), the scan-enable tree in: global routing; stopped in detailed routing to leave memory to run 18
      - +10.2 after global routing's repair (+10.0 after the tree, -62.1 at placement)
      - 0
      - +9.2 at FF after the tree's hold repair

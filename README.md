@@ -88,7 +88,8 @@ clone of commit 56aeb21) took it through the tree (setup +10.0 ps and hold
 +9.2 ps at FF with placement parasitics) and global routing (no overflow,
 setup +10.2 ps after repair), with 94.09% of its flops gated, the decode
 and spare flops counted (`make check-gated` on the global-route database);
-its detailed routing was under way at this commit.
+it was stopped in detailed routing, to leave the machine's memory to
+release 1.2's rebuild.
 
 ![release 2.0, run 20 at placement: spare clusters in magenta](runs/images/release20_run20_place.png)
 
