@@ -210,10 +210,10 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - eco1_run.rst, eco1_run17_signoff.txt
    * - 18
      - 6
-     - release 1.2's rebuild, `make signoff` in a clean clone of commit bf04323 (14 threads): detailed routing of the release 1.1 layout, identical to run 14 (420,861 um, 625,791 vias); the ECO round was under way at this commit
+     - release 1.2's rebuild, `make signoff` in a clean clone of commit bf04323 (14 threads): release 1.1's layout, identical to run 14 (GDS the same shape for shape); ECO 1's patched synthesis and cone listing the same as run 17's; stopped in the ECO 1 stage
+     - +12.8 after release 1.1's ECO round (extracted), as run 14
      - not read
-     - not read
-     - not read
+     - +4.9 after that round, as run 14
      - not read
      - not read
      - not read

@@ -5,7 +5,7 @@ Release 1.2 (commit bf04323) had been built in run 14's checkout brought
 forward, with an earlier patched synthesis and cone listing dated forward by
 hand. Run 18 is its first build from a clean clone: ``make signoff
 FLOW_THREADS=14`` in a fresh clone of commit bf04323 in a folder of its own,
-with its own build folder, started at 10:18. It shared the machine with the
+with its own build folder, started at 10:18 on 2026-12-26. It shared the machine with the
 placement runs of release 2.0 (runs 19 to 21) and shorter runs of two
 threads, so its stage times are not comparable with run 14's.
 
@@ -33,14 +33,35 @@ stage of run 18 was compared with it as it finished.
    * - detailed route
      - 420,861 um of wire, 625,791 vias
      - the same
+   * - ECO round, extracted
+     - setup 12.8 ps, hold 4.9 ps, worst slew slack -11.1 ps
+     - the same
+   * - threshold-voltage swaps (vt.swaps)
+     - run 14's list
+     - the same file
+   * - release 1.1 layout: 6_final.gds
+     - run 14's
+     - the same, shape for shape (scripts/gds_compare.py: SAME)
+   * - 6_final.v, 6_final.def, 6_final.spef
+     - run 14's
+     - the same netlist; the DEF the same but for the checkout's path; the
+       SPEF the same but for its date line
+   * - ECO 1's patched synthesis (eco1_synth/1_2_yosys.v)
+     - the file that run 17 reused, dated forward by hand
+     - the same netlist; only the source paths differ
+   * - ECO 1's cone listing and patch (eco1_start_cells.txt,
+       eco1_patch_cells.tcl)
+     - the files that run 17 reused
+     - the same files
 
-Up to detailed routing run 18 repeats run 14 exactly. It had reached the
-ECO round of the release 1.1 layout (the round's detailed route) when this
-record was written, so the ECO 1 stage, the sign-off of both levels, the
-own checks, the hand-off read-back and the GDS compare (scripts/gds_compare.py
-against run 17's 6_final.gds) are still to come. Release 1.2 is not yet
-shown to rebuild. ``make signoff`` resumes from the last finished stage in
-the same build folder.
+Run 18 rebuilt release 1.1's layout exactly: its GDS is run 14's shape for
+shape, and its netlist is run 14's. The patched synthesis and the cone
+listing that run 17 had taken from an earlier build are what a
+clean clone makes, file for file. Run 18 was stopped in the ECO 1 stage
+(1 h 42 min in run 17), before the sign-off of both levels, the own checks,
+the hand-off read-back and the compare of ECO 1's GDS with run 17's. Release
+1.2 is therefore not yet shown to rebuild. ``make signoff`` resumes from the
+last finished stage in the same build folder.
 
 The clone's sign-off of ``nutmeg_fre_eco1`` is expected to fail its lock
 check: the lock now holds ``nutmeg_fre``'s limits only, and

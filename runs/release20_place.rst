@@ -136,10 +136,9 @@ propagated clocks and placement parasitics:
 Global routing of run 21 ended with no overflow, at 22.7% of the routing
 resources (run 14: 23.9%, M7 0.6% against 1.7%). Its repair, with the same
 margins, took setup from -62.1 ps to +10.2 ps on the global-route
-parasitics (run 14: from -85.7 ps) and hold to +10.0 ps. Run 21 was stopped 26 minutes into detailed routing: its router and run
-18's ECO round router held 42 of the machine's 47 GB, and run 21 could not
-have finished before the session's end, where run 18's round could. Its
-results up to global routing are kept.
+parasitics (run 14: from -85.7 ps) and hold to +10.0 ps. Run 21 was stopped 26 minutes into detailed routing, since its router and
+run 18's ECO round router held 42 of the machine's 47 GB and run 18 was
+nearer its end. Its results up to global routing are kept.
 
 ``make check-gated`` on run 21's global-route database counts the decode
 and spare flops: 5,318 of 5,652 flops behind 100 clock gates, 94.09%

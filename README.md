@@ -94,8 +94,11 @@ release 1.2's rebuild.
 ![release 2.0, run 20 at placement: spare clusters in magenta](runs/images/release20_run20_place.png)
 
 Release 1.2's rebuild (run 18, `make signoff FLOW_THREADS=14` in a clean
-clone of commit bf04323, runs/rebuild_release12.rst) had not finished at
-this commit either, so release 1.2 is not yet shown to rebuild.
+clone of commit bf04323, runs/rebuild_release12.rst) rebuilt release 1.1's
+layout exactly (its GDS is run 14's shape for shape, scripts/gds_compare.py),
+and its patched synthesis and cone listing are the files that run 17 reused.
+It was stopped in the ECO 1 stage, before the sign-off of both levels, so
+release 1.2 is not yet shown to rebuild.
 
 | release | commit | layout | how to rebuild |
 |---|---|---|---|
@@ -314,9 +317,11 @@ Open:
   `make handoff-check-bad` still refuses every broken view.
 - Release 1.2 was built in run 14's checkout brought forward, not from a
   clean clone: the patched synthesis and the cone listing of an earlier
-  session were kept (their inputs unchanged, their dates set forward by
+  build were kept (their inputs unchanged, their dates set forward by
   hand so that make would not redo them), and run 17 redid the patch stage
-  onwards. A `make signoff` from a clean clone takes about 5.5 h.
+  onwards. Run 18, a clean clone's `make signoff`, made the same files and
+  the same release 1.1 layout, but was stopped in the ECO 1 stage
+  (runs/rebuild_release12.rst).
 - ``-match_cell_footprint`` does not hold a cell's width with this kit's
   Liberty: the ECO stage restores a released cell that repair sizes up,
   and only new cells are sized.
