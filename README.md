@@ -280,6 +280,28 @@ Closed:
 
 Open:
 
+- Release 2.0 has no layout past global routing: run 21 was stopped in
+  detailed routing, so its ECO round (and with it the measure of
+  incremental against whole-block reroute), sign-off, own checks,
+  `signoff run --release`, the record in runs/signoff.csv, the hand-off
+  views and their read-back, the worst-path excerpts and the timing report
+  from ``u_bridge.captured`` on the routed block are still to come. Its
+  targets (setup at least +12.0 ps at SS, hold at least +4.5 ps at FF,
+  worst slew at SS at most 300 ps, cells without the spares at most 2%
+  above 58,101) are unmeasured at sign-off.
+- flow/spare_list.txt comes from a ci placement made before the decode
+  registers were in (44 clusters). It is to be generated again from
+  release 2.0's final database (`make spare-list FLOW_VARIANT=eco
+  FLOW_STAGE=6_final`).
+- `make flow-captured` judges an endpoint by its register's name, so a path
+  through a select into a write-data register passes as write data; only
+  the bound on the 100 worst endpoints holds such a path.
+- A core reset clears the steps and apply flops that qualify the decode
+  registers, not the decode registers themselves. A broken copy whose
+  decode steps are not reset is masked by the specified 4-cycle minimum
+  reset, so the bench case for a decode held across a core reset is
+  ``stage_held`` (the decode applied at the first edge after the reset).
+
 - The ECO's route cost 46 ps of setup against the placement estimate
   (+17.6 ps estimated, -28.5 ps extracted before the threshold-voltage
   stage); the stage's 20 ps repair margin did not cover it, and 17 SLVT
