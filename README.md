@@ -55,9 +55,9 @@ below are releases 1.1 and 1.2. What main holds:
   behind a clock gate of their own, and write data; the accumulator read
   takes a second cycle. Every ring command takes effect one ``clk`` edge
   later, 28 or 29 edges after the frame's end as the bench measures it
-  (27 to 28 on release 1.2's RTL). Lock, design and bench pass (16 of 16)
-  on the registered decode with the new bench, and coverage reads 100% of
-  lines and branches. Mutants catch 29 of 30, and 18 of 20 in control logic
+  (27 to 28 on release 1.2's RTL). In `.ci/run` at commit 25f1d3b, lock,
+  design and bench pass (16 of 16) on the registered decode with the new
+  bench, and coverage reads 100% of lines and branches. Mutants catch 29 of 30, and 18 of 20 in control logic
   (release 1.1: 30 of 30): the new survivor, mutant 26, holds the staging
   registers' clock-gate enable at 1, and since every write to those
   registers and to the accumulator read register is selected explicitly in
@@ -66,7 +66,8 @@ below are releases 1.1 and 1.2. What main holds:
 - The bench adds core and ring resets in every cycle of an access, frames at
   the least spacing, every refusal class with a check that nothing changed,
   and ``STATUS`` and threshold reads across the new cycle. `make bench-bad`
-  fails all 14 broken copies of the RTL, each with its named line.
+  at commit dcb0800 fails all 14 broken copies of the RTL, each with its
+  named line.
 - Spare cells: clusters of 17 small gates and ties and two scan flops, on a
   24 um grid and beside the registers that the ring writes and the trigger
   unit, created before the scan stitch (doc/integration.rst, Spare cells;
