@@ -90,3 +90,41 @@ Sign-off's shift sessions time such registers because sign-off reads its own
 copies of the sequential Liberty. A shift SDC written for an integrator's
 OpenSTA must name a register that OpenSTA clocks in shift mode, so the change
 was taken back and the shift reference items stay a listed miss.
+
+A third attempt looked for a Liberty view under which a stock OpenSTA
+session clocks gated registers in shift mode, so that the hand-off and
+read-back sessions could read it as sign-off reads its own copies.
+scripts/icg_shift_probe.py times one ``ICGx1_ASAP7_75t_L`` feeding one
+flop in sta, with ``SE`` held at 0 and at 1, under the kit's SS sequential
+Liberty and under two run-time copies of the gate's cell: its unconditional
+``CLK`` to ``GCLK`` arc made rise-only (so that it no longer shares the
+falling edge with the two conditional arcs), and its output function
+written as ``CLK & (ENA | SE)`` in place of the latch state ``CLK & IQ``.
+Its output with the machine's
+sta:
+
+.. code-block:: text
+
+   kit       SE=0: u_f/CLK (clk ^) r 11.22:11.86 f ---:---; CLK->GCLK disabled: none
+   kit       SE=1: u_f/CLK (clk v) r ---:--- f 511.05:511.57; CLK->GCLK disabled: u_g CLK GCLK constant SE=1; u_g CLK GCLK when: !ENA*!SE constant SE=1
+   rise_only SE=0: u_f/CLK (clk ^) r 11.22:11.86 f ---:---; CLK->GCLK disabled: none
+   rise_only SE=1: u_f/CLK (clk v) r ---:--- f 511.05:511.57; CLK->GCLK disabled: u_g CLK GCLK constant SE=1; u_g CLK GCLK when: !ENA*!SE constant SE=1
+   function  SE=0: u_f/CLK (clk ^) r 11.22:11.86 f ---:---; CLK->GCLK disabled: none
+   function  SE=1: u_f/CLK (clk v) r ---:--- f 511.05:511.57; CLK->GCLK disabled: u_g CLK GCLK constant positive_unate SE=1; u_g CLK GCLK when: !ENA*!SE constant positive_unate SE=1
+
+With ``SE`` held at 1, sta disables the gate's unconditional clock arc as
+constant under every view tried, so only the falling clock edge reaches the
+register (through the conditional fall arc), and its rising edge has no
+arrival. The variables ``sta_cond_default_arcs_enabled``,
+``sta_gated_clock_checks_enabled``, ``sta_propagate_gated_clock_enable``,
+``sta_clock_through_tristate_enabled`` and ``sta_preset_clear_arcs_enabled``
+changed nothing on the same netlist (tried by hand, not kept as a script).
+No Liberty copy was found under which stock OpenSTA clocks such a register
+in shift mode, and the cause is in OpenSTA's constant propagation through a
+clock-gating cell, not in the block. A choice of reference that depends on
+mode would have to live in the block's own constraints, which every flow
+stage reads, so it would rebuild the layout. After three attempts the
+shift reference items stay a listed miss: with ``scan_en`` held at 1, a
+stock session takes an ungated register, whose mean arrival lies 7 to 17
+ps from sign-off's register's on release 1.1's views, against shift port
+budgets of 5,000 ps.
