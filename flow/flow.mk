@@ -139,6 +139,10 @@ CAPTURED_ENDS ?= u_control.select_* u_control.write_q* u_control.frame_refused* 
 	u_control.command_* u_control.stage_select* u_control.factor_select* u_control.table_select* \
 	u_control.table_row_q* u_control.table_bank_q* u_control.staging_q* u_control.upper_q* \
 	u_control.lower_q* u_control.sweep_credit_q* u_bridge.captured*
+# the write-data registers and the frame's data field, captured[15:0]
+# (rtl/nutmeg_ring_bridge.v: access_data)
+CAPTURED_DATA_ENDS ?= u_control.staging_q* u_control.upper_q* u_control.lower_q* u_control.sweep_credit_q*
+CAPTURED_DATA_BITS ?= 15
 FLOW_SPEF ?=
 
 .PHONY: flow-captured
@@ -148,6 +152,7 @@ flow-captured:
 	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl REPORT_DB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
 		REPORT_SDC=$(NUTMEG_ROOT)/constraints/func.sdc REPORT_OUT=$(FLOW_WORK)/$(FLOW_STAGE)_captured.txt \
 		CAPTURED_WORST=$(CAPTURED_WORST) CAPTURED_ENDS='$(CAPTURED_ENDS)' \
+		CAPTURED_DATA_ENDS='$(CAPTURED_DATA_ENDS)' CAPTURED_DATA_BITS=$(CAPTURED_DATA_BITS) \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(NUTMEG_FLOW)/report_captured.tcl
 
 flow-clock:

@@ -1,7 +1,8 @@
 # Paths from the ring bridge's captured frame at the slow corner: every
 # endpoint must be a decode flop or a write-data input (CAPTURED_ENDS, a list
 # of instance name patterns) or a scan input, and no such path may rank among the
-# CAPTURED_WORST worst endpoints of the block. REPORT_DB, REPORT_SDC,
+# CAPTURED_WORST worst endpoints of the block; the write-data registers
+# (CAPTURED_DATA_ENDS) take paths from the frame's data field alone. REPORT_DB, REPORT_SDC,
 # REPORT_TREE, REPORT_OUT and FLOW_VARS as for report_timing.tcl; REPORT_SPEF
 # reads extracted parasitics in place of the placement estimate.
 source [file join [file dirname [info script]] report_load.tcl]
@@ -70,10 +71,54 @@ foreach path $paths {
     }
     puts $out [format "%9.1f  %-10s %s" $slack $verdict $end]
 }
+
+# write data from the frame's data field alone
+# A name pattern takes a write-data register's every input as write data, so
+# a select or compare of the address or command bits into it would pass the
+# list above. Paths into the write-data registers (CAPTURED_DATA_ENDS) may
+# start only at the frame's data bits (CAPTURED_DATA_BITS, the highest bit
+# index of the field that starts at 0).
+set data_top $env(CAPTURED_DATA_BITS)
+set other_bits {}
+foreach cell $captured {
+    if {![regexp {^u_bridge\.captured\[([0-9]+)\]} [get_full_name $cell] -> bit]} {
+        puts "report_captured: FAIL [get_full_name $cell] is no bit of u_bridge.captured"
+        exit 1
+    }
+    if {$bit > $data_top} {
+        lappend other_bits $cell
+    }
+}
+set data_ends {}
+foreach pattern $env(CAPTURED_DATA_ENDS) {
+    set matched [get_cells -quiet $pattern]
+    if {[llength $matched] == 0} {
+        puts "report_captured: FAIL no write-data register matches $pattern"
+        exit 1
+    }
+    lappend data_ends {*}$matched
+}
+if {[llength $other_bits] == 0} {
+    puts "report_captured: FAIL no bit of u_bridge.captured above bit $data_top"
+    exit 1
+}
+set selects [find_timing_paths -scenes slow -path_delay max -from $other_bits -to $data_ends \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+puts $out [format "\n%d write-data registers, %d frame bits above the data field (bit %d): %d endpoints reached from them, scan inputs included" \
+    [llength $data_ends] [llength $other_bits] $data_top [llength $selects]]
+foreach path $selects {
+    if {[string match */SI [get_full_name [get_property $path endpoint]]]} {
+        # the scan chain's next link
+        continue
+    }
+    puts $out [format "%9.1f  %-10s %s from %s" [get_property $path slack] select \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    incr failures
+}
 close $out
 
 if {$failures > 0} {
-    puts "report_captured: FAIL $failures endpoints from u_bridge.captured are not decode flops or write data, or rank among the $worst_count worst (see $env(REPORT_OUT))"
+    puts "report_captured: FAIL $failures endpoints from u_bridge.captured are not decode flops or write data, rank among the $worst_count worst, or take write data from outside the data field (see $env(REPORT_OUT))"
     exit 1
 }
-puts "report_captured: PASS [llength $paths] endpoints from u_bridge.captured, all decode flops or write data, none among the $worst_count worst"
+puts "report_captured: PASS [llength $paths] endpoints from u_bridge.captured, all decode flops or write data, none among the $worst_count worst; write data from the data field alone"

@@ -148,3 +148,26 @@ and spare flops: 5,318 of 5,652 flops behind 100 clock gates, 94.09%
 Not judged at placement: the congestion map (global routing did not run),
 the scan-enable tree of the flow (not in these commits) and hold after the
 tree.
+
+Write data from the data field
+------------------------------
+
+``make flow-captured`` judged an endpoint by its register's name, so a
+select or compare of the frame's address or command bits into a write-data
+register would have passed as write data. It now also times every path
+from the frame bits above the data field (``u_bridge.captured[32:16]``,
+17 bits) into the write-data registers (``CAPTURED_DATA_ENDS``: staging,
+upper, lower and sweep credit, 226 registers), scan inputs aside, and fails
+on any. On the same placements as above, with 2 threads:
+
+.. code-block:: text
+
+   run 14 (release 1.1 RTL): 226 write-data registers, 17 frame bits above the data field (bit 15): 228 endpoints reached from them, scan inputs included
+       210.3  select     u_control.lower_q[4]$_SDFFE_PP0P_/D from u_bridge.captured[27]$_DFFE_PP_/QN
+   report_captured: FAIL 836 endpoints from u_bridge.captured are not decode flops or write data, rank among the 100 worst, or take write data from outside the data field
+
+   run 20 (registered decode): 226 write-data registers, 17 frame bits above the data field (bit 15): 0 endpoints reached from them, scan inputs included
+   report_captured: PASS 349 endpoints from u_bridge.captured, all decode flops or write data, none among the 100 worst; write data from the data field alone
+
+Run 14's 836 failures are its 610 of before and 226 write-data registers
+reached from the address bits through the released decode.
