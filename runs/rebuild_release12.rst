@@ -66,3 +66,18 @@ last finished stage in the same build folder.
 The clone's sign-off of ``nutmeg_fre_eco1`` is expected to fail its lock
 check: the lock now holds ``nutmeg_fre``'s limits only, and
 ``signoff lock`` compares the project with it.
+
+Second session
+--------------
+
+``make signoff FLOW_THREADS=14`` was resumed in the same clone at the
+lowest scheduling priority (nice 19), beside run 21's detailed routing at
+14 threads, so that it would take only the cores the router left idle. It
+redid the ECO 1 patch stage from its start (the stage had been stopped
+part-way) and reached the stage's incremental detailed route (the initial
+pass at 0 violations in the logged counts, the first optimization pass
+begun) in 1 h 17 min. It was then stopped, with the patch stage
+unfinished, because its router and run 21's held 43 of 47 GB and left
+3 GB free. Release 1.2 is still not shown to rebuild: the ECO 1 stage, the
+sign-off of both levels, the own checks, the hand-off read-back and the
+GDS compare with run 17's have not run.
