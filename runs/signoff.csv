@@ -1,6 +1,8 @@
 name,figure,value
-nutmeg_fre,bench_idle_end_ns,60200.5
-nutmeg_fre,bench_idle_start_ns,57378.4
+nutmeg_fre,bench_effect_edges_max,29
+nutmeg_fre,bench_effect_edges_min,28
+nutmeg_fre,bench_idle_end_ns,60221.2
+nutmeg_fre,bench_idle_start_ns,57398.4
 nutmeg_fre,bench_lanes,6
 nutmeg_fre,bench_latency_cycles,23
 nutmeg_fre,bench_mticks_per_s,531.35
@@ -9,22 +11,22 @@ nutmeg_fre,bench_quarter_start_ns,90789.6
 nutmeg_fre,bench_sweep_cycles,512
 nutmeg_fre,bench_workload_end_ns,94036
 nutmeg_fre,bench_workload_start_ns,91024.8
-nutmeg_fre,cell_area_um2,7699.11
+nutmeg_fre,cell_area_um2,7874.92
 nutmeg_fre,core_area_um2,23650.9
 nutmeg_fre,die_area_um2,24995.4
 nutmeg_fre,excepted_endpoints,208
 nutmeg_fre,exceptions,6
-nutmeg_fre,hold_slack_ns,0.00486
+nutmeg_fre,hold_slack_ns,0.011223
 nutmeg_fre,latency_allowance,31
 nutmeg_fre,max_delays_ns,0.941
 nutmeg_fre,period_ns,0.941
-nutmeg_fre,power_mw,57.2935
-nutmeg_fre,setup_slack_ns,0.012796
+nutmeg_fre,power_mw,56.9359
+nutmeg_fre,setup_slack_ns,0.015074
 nutmeg_fre,sweep_lane_cycles,3072
-nutmeg_fre,synth_cells,55849
+nutmeg_fre,synth_cells,55398
 nutmeg_fre,tick_rate_per_lane,88.5583
-nutmeg_fre,timed_endpoints,23446
-nutmeg_fre,wire_length_um,420261
+nutmeg_fre,timed_endpoints,24048
+nutmeg_fre,wire_length_um,400026
 nutmeg_fre_eco1,bench_idle_end_ns,60221.2
 nutmeg_fre_eco1,bench_idle_start_ns,57398.4
 nutmeg_fre_eco1,bench_lanes,6
