@@ -366,28 +366,36 @@ master, place and cluster, and for each bank flop its nearest cluster, the
 distance to it and the number of clusters within 15 um. ECO scripts find
 spares there or by the instance names. ``make spare-list`` writes the list
 from a stage's database (``FLOW_STAGE`` and ``FLOW_VARIANT``). The committed
-list comes from a placed database, so a released layout's list is written
-from its final database.
+list comes from release 2.0's final database (run 21, ``FLOW_VARIANT=eco
+FLOW_STAGE=6_final``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - at placement (``ci`` variant)
+     - at placement (``ci`` variant, before the decode registers)
+     - release 2.0, final database (run 21)
    * - clusters
      - 44, of which 28 on the grid and 16 beside the banks
+     - 50
    * - spare cells, area
      - 836 (88 flops), 104.6 um2, 1.38% of the 7,597 um2 of standard cells
+     - 950 (100 flops), 118.8 um2, 1.49% of the 7,998 um2 of standard cells
    * - bank flops, farthest from a cluster
      - 665, 10.2 um
+     - 765, 12.8 um
    * - bank flops with two to five clusters within 15 um
      - 629 of 665 (36 have one)
+     - 565 of 765 (10 have one, 190 have six to eight)
    * - flops behind clock gates, spares counted
      - 94.24% (5,221 of 5,540)
+     - 94.09% (5,318 of 5,652)
    * - SLVT cells, spares counted
      - 19.8% of 57,414
+     - 10.0% of 59,124
    * - scan chains
      - 750 or 751 flops on ``clk`` in chains 0 to 6, 288 on ``ring_clk``
+     - 766 or 767 flops on ``clk`` in chains 0 to 6, 288 on ``ring_clk``
 
 A metal-only change takes spare inputs off their tie nets, connects them and
 the open outputs to the logic, and moves no cell, so the base layers, the

@@ -243,15 +243,15 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - release20_place.rst
    * - 21
      - 6
-     - release 2.0, `make signoff` in a clean clone of commit 56aeb21 (14 threads), the scan-enable tree in: global routing; stopped in detailed routing to leave memory to run 18
-     - +10.2 after global routing's repair (+10.0 after the tree, -62.1 at placement)
+     - release 2.0, ``make signoff FLOW_THREADS=14 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`` in a clean clone of commit 56aeb21, the scan-enable tree in, stopped once in detailed routing and resumed: GDS after the ECO round (incremental route of 455 changed nets), whole sign-off SIGNOFF PASS (28 checks), own checks pass
+     - +15.1 at sign-off (+10.6 extracted before the ECO round, +10.2 after global routing's repair, -62.1 at placement)
      - 0
-     - +9.2 at FF after the tree's hold repair
+     - +11.2 at FF at sign-off (+3.9 before the ECO round)
      - 0
-     - not routed
-     - 58,576 (950 spares)
-     - 7,830.8 (118.8 spares)
-     - release20_place.rst
+     - 0 in routing and in the ECO's route, DRC 0 judged
+     - 59,124 (950 spares)
+     - 7,874.9 (118.8 spares)
+     - release20_place.rst, run21_release20.rst, run21_signoff.txt, worst_paths_release20.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement
@@ -261,7 +261,7 @@ differs with the thread count. The ECO rounds of runs 10 and 11 ran at 14. WNS i
 Cell counts exclude tap cells and macros. The hold figures are before any
 hold repair, which the flow runs after the clock tree.
 
-Other records: correlation_run9.rst (flow against sign-off),
+Other records: run21_release20.rst (release 2.0: run 21 to GDS, its sign-off, ``--release`` in run21_release.txt, the hand-off in handoff_release20.rst and the whole-block reroute of run 22), correlation_run9.rst (flow against sign-off),
 eco_incremental_run9.rst (incremental ECO route), power_grid_run11.rst
 (drop at full load), handoff_run11.rst and handoff_run13.rst (hand-off
 views read back), handoff_models.rst (timing models with the derates and

@@ -9,43 +9,75 @@ register ring. The block is hardened flat in ASAP7 at 1.0625 GHz (941 ps)
 with OpenROAD-flow-scripts and the project's own Tcl hooks, with six
 multiply lanes and seven SRAM macros.
 
-![run 14, routed](runs/images/run14_final.png)
+<img src="runs/images/release20_run21_final.png" width="520" alt="release 2.0, run 21, routed: spare clusters in magenta">
 
-Run 14 (runs/run14_rebuild.rst) is one `make signoff` from a clean checkout
-of commit 707982e: synthesis to GDS, then the whole `signoff run` and the
-project's own checks. The sign-off passes (SIGNOFF PASS, 28 checks passed
-and none failed; console output in runs/run14_signoff.txt), the project's
-own checks pass on its netlist, `signoff run --release` passes on its
-results, and runs/signoff.csv holds its figures (`--record`).
+Release 2.0, run 21, routed (spare clusters in magenta; runs/run21_release20.rst).
 
-Release 1.1 is commit 2078de6 with run 14's layout. Its flow is commit
-707982e's, so run 14 is its build; it differs from release 1.0 (commit
-775f891, the same layout) in the hand-off timing models, which now take the
-top's driver delays into their lumped pins. In run 14's checkout brought to
-commit 2078de6, `make handoff` rebuilt no flow stage and built every view,
-`make handoff-check` passed every item and `make handoff-check-bad` refused
-every broken view, and `make signoff` passed again on the same results
-(runs/handoff_release11.rst).
+## Releases
 
-Release 1.2 is ECO 1, thresholds loaded while running: ``CONTROL`` bit 4
-copies ``STAGE0`` into ``UPPER`` and ``STAGE1`` into ``LOWER`` at one edge,
-in every engine state (doc/interface.rst, Loading thresholds; the
-specification's ECO 1 section). It was made as patches on a copy of the
-sources and as an insertion ECO on release 1.1's routed database; commit
-bf04323 holds it (`make eco1`, `make signoff` of both levels there). Run 17
-(`make eco1 FLOW_THREADS=14` in run 14's checkout brought forward to commit
-34faea7) built it: 176 cells added, 69 released gates swept, none moved,
-422 nets routed incrementally to 0 violations. The whole `signoff run` of
-`nutmeg_fre_eco1` on its results passes (SIGNOFF PASS, 29 checks passed,
-none failed; `--record`, console output in runs/eco1_run17_signoff.txt), at
-+9.5 ps of setup at SS and +4.6 ps of hold at FF. `signoff run --release`
-on the same results passes too (SIGNOFF PASS, 30 checks, record among
-them). `make handoff` builds its views, and their read-back fails one item
-by 0.2 ps over its 1 ps bound (runs/handoff_release12.rst).
+| release | commit | what it is | layout | how to rebuild |
+|---|---|---|---|---|
+| 1.0 | 775f891 | first hand-off | run 14 (flow of commit 707982e) | `make signoff` at 707982e; `make handoff` at 775f891 |
+| 1.1 | 2078de6 | 1.0 with timing models that take the top's driver delays | run 14 | `make signoff` at 707982e; `make handoff` at 2078de6 |
+| 1.2 | bf04323 | ECO 1 (thresholds loaded while running), an insertion ECO on release 1.1's routed database | run 17 | `make signoff FLOW_THREADS=14` at bf04323 (both levels); not shown to rebuild, see below |
+| 2.0 | 56aeb21 (built by run 21); records up to this README's commit | re-spin: ECO 1 in the RTL, the ring access decode registered, spare cells, the ECO round's fixes | run 21 | see below |
 
-Main is on its way to release 2.0, a re-spin. Release 2.0 is not built or
-signed off yet: no run has taken it to GDS, and the figures in the tables
-below are releases 1.1 and 1.2. What main holds:
+Release 2.0 rebuilds from a clean clone of its commit with the build folder
+linked to an empty folder outside the checkout:
+
+```
+git clone <repository> nutmeg && cd nutmeg
+mkdir -p /var/cache/nutmeg/r2 && ln -s /var/cache/nutmeg/r2 build
+make signoff FLOW_THREADS=14 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record
+signoff run signoff/nutmeg_fre.toml --release -j 10 --out build/signoff/nutmeg_fre_release
+make handoff FLOW_THREADS=4 && make handoff-check FLOW_THREADS=4
+```
+
+The layout repeats exactly only at 14 threads (placement and routing
+differ with the thread count). `make signoff` resumes from the last
+finished stage when stopped. In run 21 the flow's stages took 3 h 52 min
+to GDS (detailed routing 1 h 27 min, the ECO round 1 h 11 min beside a
+lower-priority run on the idle cores), and the sign-off with the own checks
+beside it about 32 min.
+
+## Release 2.0
+
+Release 2.0 passes the sign-off but is not signed off as a release: one of
+its release targets, the hand-off read-back, misses two items after three
+attempts (below; signoff/pending holds them as a row of the project's own).
+Run 21 is `make signoff FLOW_THREADS=14
+SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone of commit
+56aeb21, stopped once in detailed routing and resumed in the same folder
+(runs/run21_release20.rst). Its whole `signoff run` passes (SIGNOFF PASS,
+28 checks passed and none failed, runs/run21_signoff.txt) and the
+project's own checks pass on its netlist; runs/signoff.csv holds its
+figures (`--record`). `signoff run --release` on its results, in run 21's
+checkout brought forward to commit 9c61660, passes too (SIGNOFF PASS, 29
+checks, the record check among them; runs/run21_release.txt). `make
+handoff` there builds every view, and `make handoff-check` passes 40 of its
+42 judged items: the two shift SDCs name an ungated register as their port
+budgets' reference where sign-off names a gated one
+(runs/handoff_release20.rst). The commits after 56aeb21
+change records, report scripts (`make flow-captured`), the spare list that
+`make spare-list` generates and a probe script, none of which a flow stage
+or the sign-off's configuration reads; `make -n flow-final` in run 21's
+checkout brought forward to release 2.0's commit rebuilds nothing.
+
+| item | release 1.1 (run 14) | release 2.0 target | release 2.0 (run 21) |
+|---|---|---|---|
+| setup, SS, func | +12.8 ps (ring access decode) | at least +12.0 ps; no path from `u_bridge.captured*` among the 100 worst endpoints; the class that then sets the slack named | +15.1 ps, set by the factor slices' projection multiply-accumulate (`slice[3].u_slice.weight_operand[5]` to `projection_sum[21]`, then `product[8]` to `factor[0].accumulator[12]` in slice 5); paths from `u_bridge.captured` end at 349 decode and write-data registers, the worst at +327.9 ps, where the block's 100th endpoint is at +28.5 ps (`make flow-captured` on the routed block with its SPEF) |
+| hold, FF | +4.86 ps (release 1.2: +4.64) | at least +4.5 ps | +11.2 ps (`scan_in[7]` to `u_ring.input_data[9]`) |
+| gated flops | 95.76% | at least 92%, decode and spare flops counted | 94.09% (5,318 of 5,652; the 57 decode flops behind a gate of their own, the 100 spare flops on the ungated register tree, among the 334 ungated) |
+| worst slew, SS | 318 ps | at most 300 ps | 297.5 ps (`_081363_/B`, a logic input; the scan-enable tree's worst lies below it) |
+| cells | 57,994 | without the spares at most 2% above 58,101 (59,263) | 58,174 without the spares (+0.1%), and 950 spares (50 clusters, 118.8 um2, 1.49% of the cell area): 59,124 |
+| hand-off read-back | all items (release 1.2: one failed) | all items | 40 of 42: the shift SDCs' reference items at SS and FF fail (three attempts; signoff/pending) |
+| CI | about 25 min | about 20 min | 19 min 43 s (1,183 s) on the CI machine at the last landing |
+
+The worst paths of release 2.0 are in runs/worst_paths_release20.rst
+(three setup at SS func, three hold at FF, the worst of shift), generated
+from run 21's sign-off.
+
+What release 2.0 changed:
 
 - ECO 1 is part of rtl/, model/ and tb/ (the bench's `+test=ring` run is
   `+test=ring,thresholds`), and ECO 1's level, its patches and make targets
@@ -55,14 +87,14 @@ below are releases 1.1 and 1.2. What main holds:
   behind a clock gate of their own, and write data; the accumulator read
   takes a second cycle. Every ring command takes effect one ``clk`` edge
   later, 28 or 29 edges after the frame's end as the bench measures it
-  (27 to 28 on release 1.2's RTL). In `.ci/run` at commit 25f1d3b, lock,
-  design and bench pass (16 of 16) on the registered decode with the new
-  bench, and coverage reads 100% of lines and branches. Mutants catch 29 of 30, and 18 of 20 in control logic
-  (release 1.1: 30 of 30): the new survivor, mutant 26, holds the staging
-  registers' clock-gate enable at 1, and since every write to those
-  registers and to the accumulator read register is selected explicitly in
-  the RTL, only the gate's power changes. No test at the ports can see it, and none
-  was added; it stays a listed miss against the 30 of 30 of release 1.1.
+  (27 to 28 on release 1.2's RTL). Run 21's sign-off passes the bench (16
+  of 16), coverage (100% of lines and branches) and mutants: 29 of 30, and
+  18 of 20 in control logic (release 1.1: 30 of 30). The new survivor,
+  mutant 26, holds the staging registers' clock-gate enable at 1, and since
+  every write to those registers and to the accumulator read register is
+  selected explicitly in the RTL, only the gate's power changes. No test at
+  the ports can see it, and none was added; it stays a listed miss against
+  the 30 of 30 of release 1.1.
 - The bench adds core and ring resets in every cycle of an access, frames at
   the least spacing, every refusal class with a check that nothing changed,
   and ``STATUS`` and threshold reads across the new cycle. `make bench-bad`
@@ -70,76 +102,61 @@ below are releases 1.1 and 1.2. What main holds:
   named line.
 - Spare cells: clusters of 17 small gates and ties and two scan flops, on a
   24 um grid and beside the registers that the ring writes and the trigger
-  unit, created before the scan stitch (doc/integration.rst, Spare cells;
-  flow/spare_list.txt, generated by `make spare-list` from a placement of
-  the ci variant before the decode registers were in). Run 21 placed 50
-  clusters, 950 cells and 118.8 um2, 1.5% of the cell area after the tree.
+  unit, created before the scan stitch (doc/integration.rst, Spare cells).
+  flow/spare_list.txt, generated by `make spare-list` from run 21's final
+  database, lists 50 clusters and 950 cells, and every one of the 765 bank
+  registers lies within 12.8 um of a cluster.
 - Flow: the ECO round repairs with the changed nets' estimates merged into
-  the extraction and routes them incrementally (`ECO_ROUTE=whole` for the
-  whole block); HB4xp67 stays on the dont-use list and the ECO sessions
-  apply it; ``scan_en`` gets a planned buffer tree after global placement;
-  the hand-off writes and reads each SDC in a session of its corner.
-
-Release 2.0 at placement (runs/release20_place.rst): paths from
-``u_bridge.captured`` end at 349 endpoints, all decode registers, write
-data or scan inputs, none among the 100 worst (worst 437.6 ps); the worst
-setup, -61.3 ps, is in the projection unit's return broadcast, which the
-change does not touch. Run 21 (`make signoff FLOW_THREADS=14` from a clean
-clone of commit 56aeb21) took it through the tree (setup +10.0 ps and hold
-+9.2 ps at FF with placement parasitics) and global routing (no overflow,
-setup +10.2 ps after repair), with 94.09% of its flops gated, the decode
-and spare flops counted (`make check-gated` on the global-route database);
-it was stopped in detailed routing, to leave the machine's memory to
-release 1.2's rebuild.
-
-![release 2.0, run 20 at placement: spare clusters in magenta](runs/images/release20_run20_place.png)
+  the extraction and routes only the changed nets (`ECO_ROUTE=whole` for the
+  whole block): in run 21, 455 changed nets, 227 routed nets' wires
+  destroyed and rerouted to 0 violations in 54 min, setup +15.1 ps and hold
+  +11.4 ps in the flow's extraction after it (+10.6 and +3.9 before). HB4xp67
+  stays on the dont-use list and the ECO sessions apply it; ``scan_en`` gets
+  a planned buffer tree after global placement; the hand-off writes and
+  reads each SDC in a session of its corner.
 
 Release 1.2's rebuild (run 18, `make signoff FLOW_THREADS=14` in a clean
 clone of commit bf04323, runs/rebuild_release12.rst) rebuilt release 1.1's
 layout exactly (its GDS is run 14's shape for shape, scripts/gds_compare.py),
 and its patched synthesis and cone listing are the files that run 17 reused.
-It was stopped in the ECO 1 stage, before the sign-off of both levels, so
-release 1.2 is not yet shown to rebuild.
-
-| release | commit | layout | how to rebuild |
-|---|---|---|---|
-| 1.0 | 775f891 | run 13's flow, run 14's layout | `make signoff` at commit 707982e |
-| 1.1 | 2078de6 | run 14 (flow of commit 707982e) | `make signoff` at 707982e, `make handoff` at 2078de6 |
-| 1.2 | bf04323 | run 17, ECO 1 on run 14 | `make signoff` at bf04323 (both levels), `make handoff` there |
-| 2.0 | (main, in work) | none yet | `make signoff` (not yet run to the end) |
+It was stopped twice in the ECO 1 stage, the second time to leave memory to
+run 21's router, before the sign-off of both levels, so release 1.2 is not
+shown to rebuild.
 
 ![ECO 1, run 17: the patch's cells in red](runs/images/eco1_run17_final.png)
 
 ## Targets and results
 
-Measured on the commit named in each row's run record under runs/. Bench
-figures come from `make function` (`signoff run --only
-lock,design,bench,mutants,coverage`) on commit faf27b6, and the whole
-sign-off of run 14 passed bench, coverage, mutants and gatesim again on its
-netlists. Run 14 is `make signoff` from a clean checkout of commit 707982e.
+Release 2.0 from run 21's whole sign-off (runs/run21_signoff.txt) and the
+own checks of the same `make signoff`, beside release 1.1 from run 14's
+(`make signoff` from a clean checkout of commit 707982e). The bench figures
+are the sign-off's bench runs on each release's RTL.
 
-| target | specification | measured | source |
+| target | specification | release 2.0 (run 21) | release 1.1 (run 14) |
 |---|---|---|---|
-| clock at SS with OCV | 941 ps | +12.8 ps setup at sign-off | run 14, make signoff |
-| hold (SS and FF) | 0 ps with 8 ps uncertainty | +4.9 ps at FF, +26.5 ps at SS | run 14, make signoff |
-| placed cells | about 50,000 | 57,994 after the tree, repair, hold buffers and the ECO round (53,389 in run 6 before the tree) | run 14, make signoff |
-| sustained tick rate | 531 M ticks/s at six lanes | 531.35 | bench, +test=workload |
-| latency | at most 24 cycles at six lanes | 23, every tick-source trigger checked | bench, +test=workload |
-| full sweep | every 512 cycles | 512 | bench, +test=sweep |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | make function; run 14, make signoff |
-| coverage | 90% of lines and branches | 100% and 100% | make function; run 14, make signoff |
-| floorplan | 52% utilization, 1.5:1 | 52.7% at floorplan, 1.504:1; 54.8% at sign-off | run 6, make check-floorplan; run 14 |
-| port registers | within 30 ps of the mean clock arrival (specification); 5% of the period, 47 ps (sign-off) | 25.2 ps at SS, 18.7 at TT, 15.0 at FF, 140 registers on clk | run 14, make signoff |
-| clock-pin slew | at most 60 ps at the typical corner | 52.3 ps | run 14, make signoff |
-| SLVT share | at most 35% of cells | 13.0% of 57,994 cells | run 14, make signoff (own checks) |
-| gated flops | at least 92% | 95.76% (5,221 of 5,452) | run 14, make signoff (own checks) |
-| idle / quarter-load power | at most 15% / 60% of full load | 6.3% / 52.3% of 36.80 mW full-load standard-cell power (estimate: typical-only SRAM views) | run 14, make signoff (own checks) |
-| power at full load | (estimate) | 57.29 mW at TT in the sustained window, of which 20.35 mW is the macros' placeholder power | run 14, make signoff |
-| IR drop at full load | 3% per rail, of which the block's grid is designed for 1% | 0.520% on VDD and 0.564% on VSS (estimate: placeholder macro power) | run 14, make signoff |
-| die area | at most 25,000 um2 | 24,995.4 um2 (192.866 x 129.6 um) | run 14, make signoff (goals) |
-| routing on M1 to M7 | no overflow, no DRC | overflow 0 at global route, 0 violations in detailed routing, routing check 6 of 6, DRC 0 judged | run 14, make signoff |
-| port budgets from the timing models | 330 ps in, 376 ps out | met at both corners: worst setup 82.1 ps (rst_n, SS), worst hold 12.2 ps (rst_n, FF); models within 0.05 ps of the netlist with SPEF on all 366 port slacks | release 1.1, make handoff-check |
-| operand isolation | idle multipliers hold their inputs | 0 operand bit changes at idle edges, 313,730 at work edges, 14 multipliers, quarter window | run 14, make signoff (own checks) |
+| clock at SS with OCV | 941 ps | +15.1 ps setup | +12.8 ps |
+| hold (SS and FF) | 0 ps with 8 ps uncertainty | +11.2 ps at FF, +28.6 ps at SS | +4.9 ps at FF, +26.5 ps at SS |
+| placed cells | about 50,000 | 59,124, of which 950 spares (58,174 without), after the tree, repair, hold buffers and the ECO round | 57,994 |
+| sustained tick rate | 531 M ticks/s at six lanes | 531.35 | 531.35 |
+| latency | at most 24 cycles at six lanes | 23, every tick-source trigger checked | 23 |
+| full sweep | every 512 cycles | 512 | 512 |
+| ring command effect | (interface: 28 or 29 `clk` edges after the frame's last `ring_clk` edge) | 28 to 29 | 27 to 28 (release 1.2's RTL) |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| floorplan | 52% utilization, 1.5:1 | 55.6% at sign-off, 192.866 x 129.6 um | 52.7% at floorplan, 1.504:1; 54.8% at sign-off |
+| port registers | within 30 ps of the mean clock arrival (specification); 5% of the period, 47 ps (sign-off) | 23.7 ps at SS, 21.8 at TT, 20.8 at FF, 139 registers on clk | 25.2, 18.7 and 15.0 ps, 140 registers |
+| clock-pin slew | at most 60 ps at the typical corner | 46.8 ps | 52.3 ps |
+| worst slew at SS | 320 ps (Liberty); release 2.0: 300 ps | 297.5 ps | 318 ps |
+| SLVT share | at most 35% of cells | 10.0% of 59,124 cells | 13.0% of 57,994 |
+| gated flops | at least 92% | 94.09% (5,318 of 5,652) | 95.76% (5,221 of 5,452) |
+| idle / quarter-load power | at most 15% / 60% of full load | 7.7% / 53.3% of 36.51 mW full-load standard-cell power (estimate: typical-only SRAM views) | 6.3% / 52.3% of 36.80 mW |
+| power at full load | (estimate) | 56.94 mW at TT in the sustained window, of which 20.25 mW is the macros' placeholder power | 57.29 mW, 20.35 mW macros |
+| IR drop at full load | 3% per rail, of which the block's grid is designed for 1% | 0.542% on VDD and 0.496% on VSS (estimate: placeholder macro power) | 0.520% and 0.564% |
+| die area | at most 25,000 um2 | 24,995.4 um2 (192.866 x 129.6 um) | the same |
+| routing on M1 to M7 | no overflow, no DRC | overflow 0 at global route, 0 violations in detailed routing and in the ECO round's route, routing check 6 of 6, DRC 0 judged | the same |
+| port budgets from the timing models | 330 ps in, 376 ps out | met at both corners: worst setup 62.8 ps (rst_n, SS), worst hold 11.2 ps (scan_in[7], FF); the models give the netlist's port slacks to within 0.05 ps | met at both corners: worst setup 82.1 ps (rst_n, SS), worst hold 12.2 ps (rst_n, FF) |
+| operand isolation | idle multipliers hold their inputs | 0 operand bit changes at idle edges, 313,730 at work edges, 14 multipliers, quarter window | the same counts |
+| scan | every flop in a chain | 8 chains, 5,652 of 5,652 scan flops shifted (the 100 spare flops among them) | 5,452 |
 
 Release 1.2 (ECO 1) on run 17's layout, from its whole sign-off
 (runs/eco1_run17_signoff.txt) and `make own-checks-eco1` (targets of commit
@@ -189,6 +206,34 @@ KLayout, as installed.
 ## Status
 
 Closed:
+
+- Release 2.0 build and sign-off: run 21, `make signoff FLOW_THREADS=14
+  SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone of commit
+  56aeb21, passes every check of the whole `signoff run` (28) and the own
+  checks, `signoff run --release` passes on its results (29), and
+  runs/signoff.csv holds its figures. Its release targets are met but the
+  hand-off read-back's: setup +15.1 ps at SS (target 12.0), hold +11.2 ps at
+  FF (4.5), worst slew 297.5 ps at SS (300), 94.09% of flops gated (92%),
+  58,174 cells without the 950 spares (at most 59,263)
+  (runs/run21_release20.rst).
+- Ring access decode registered: `make flow-captured` on run 21's routed
+  block with its SPEF finds 349 endpoints from ``u_bridge.captured``, all
+  decode registers or write data, the worst at +327.9 ps against +28.5 ps
+  for the block's 100th endpoint, and no path from the frame's address or
+  command bits into a write-data register; the same check fails on release
+  1.1's placement (836 endpoints). The worst setup class of release 2.0 is
+  the factor slices' projection multiply-accumulate.
+- `make flow-captured` no longer judges write data by name alone: paths
+  from the frame's bits above the data field into the write-data registers
+  fail it (runs/release20_place.rst, Write data from the data field).
+- Spare cells on release 2.0's final database: 50 clusters, 950 cells,
+  1.49% of the cell area, every ring-written bank register within 12.8 um
+  of a cluster (flow/spare_list.txt, `make spare-list`); all 100 spare flops
+  are in the scan chains (own checks' scan shift, 5,652 of 5,652).
+- ECO round with the changed nets' estimates, routed incrementally: run 21
+  repaired 455 nets against the merged extraction and rerouted them to 0
+  violations in 54 min; the flow's extraction after the route read the
+  estimate's setup (+15.1 ps) and 0.6 ps less hold (+11.4 ps).
 
 - Clean rebuild and sign-off: run 14, one `make signoff` from a clean
   checkout of commit 707982e, passes every check of the whole `signoff
@@ -281,22 +326,27 @@ Closed:
 
 Open:
 
-- Release 2.0 has no layout past global routing: run 21 was stopped in
-  detailed routing, so its ECO round (and with it the measure of
-  incremental against whole-block reroute), sign-off, own checks,
-  `signoff run --release`, the record in runs/signoff.csv, the hand-off
-  views and their read-back, the worst-path excerpts and the timing report
-  from ``u_bridge.captured`` on the routed block are still to come. Its
-  targets (setup at least +12.0 ps at SS, hold at least +4.5 ps at FF,
-  worst slew at SS at most 300 ps, cells without the spares at most 2%
-  above 58,101) are unmeasured at sign-off.
-- flow/spare_list.txt comes from a ci placement made before the decode
-  registers were in (44 clusters). It is to be generated again from
-  release 2.0's final database (`make spare-list FLOW_VARIANT=eco
-  FLOW_STAGE=6_final`).
-- `make flow-captured` judges an endpoint by its register's name, so a path
-  through a select into a write-data register passes as write data; only
-  the bound on the 100 worst endpoints holds such a path.
+- Release 1.2 is not shown to rebuild: run 18 rebuilt release 1.1's layout
+  exactly and ECO 1's patched synthesis and cone listing file for file, but
+  was stopped twice in the ECO 1 stage (the second time at its incremental
+  route, to leave memory to run 21's router), so the sign-off of both
+  levels, the own checks, the hand-off read-back and the compare of ECO
+  1's GDS with run 17's have not run (runs/rebuild_release12.rst).
+- Incremental against whole-block reroute in the ECO round: run 22 reroutes run 21's repaired block whole; not finished at this commit.
+- The hand-off's shift SDCs fail their reference item at both corners (the
+  only failed items of release 2.0's read-back, ``clk`` from ``u_residual.valid_line[16]`` at SS and ``spare_39_flop_1`` at FF, where sign-off takes ``u_tick.price7[13]`` and ``u_tick.base_cumulative6[9]``). With
+  ``scan_en`` held at 1, stock OpenSTA disables a clock gate's clock arc as
+  constant, so no register behind a gate is clocked in a stock shift
+  session, and the hand-off session takes an ungated register as the port
+  budgets' reference where sign-off (whose sessions read their own copies
+  of the sequential Liberty) takes a gated one. Three attempts left it: a
+  session a corner, the reference chosen before ``scan_en`` is held (a pin
+  that stock OpenSTA then cannot clock), and a run-time Liberty copy of the
+  gate with its clock arc made rise-only or its function written without
+  the latch (scripts/icg_shift_probe.py: the arc stays disabled). A choice
+  by mode would have to live in the block's own constraints, which every
+  flow stage reads. The func SDCs, which carry the chip's port budgets,
+  take sign-off's registers (runs/handoff_corners_release11.rst).
 - A core reset clears the steps and apply flops that qualify the decode
   registers, not the decode registers themselves. A broken copy whose
   decode steps are not reset is masked by the specified 4-cycle minimum
@@ -315,8 +365,9 @@ Open:
   signed off on its extracted layout. From release 2.0 the round merges
   the changed nets' estimates into the extraction (flow/spef_nets.py); a
   trial on run 14 without routing read +15.9 ps of setup and +9.9 ps of
-  hold after repair (runs/eco_round_trial_run14.rst). The round has not
-  been routed with it.
+  hold after repair (runs/eco_round_trial_run14.rst). Release 2.0's round
+  (run 21) routed it: +15.1 ps of setup and +11.4 ps of hold in the flow's
+  extraction after its route, +15.1 and +11.2 ps at sign-off.
 - Release 1.2's hand-off read-back (`make handoff-check`) fails one item:
   the flat views give ``trig_valid`` setup 1.2 ps and ``scan_out[6]`` hold
   1.1 ps from the sign-off's figures at SS, over the check's 1 ps bound
