@@ -73,7 +73,11 @@ $(ECO_RESULTS)/eco_start.odb: $(FLOW_RESULTS)/5_route.odb
 # repair is judged on the extraction of the unchanged nets, which only that
 # mode keeps, and because it converged in both of ECO 1's routes (431 and
 # 422 nets, detailed routes of 1 h 8 min and 1 h 15 min at 14 threads,
-# against 1 h 38 min for run 14's whole block).
+# against 1 h 38 min for run 14's whole block). On release 2.0's round
+# (runs 21 and 22, the same repair of 455 nets) the incremental route took
+# 11 h 26 min of router CPU time at 14 threads against 17 h 41 min for the
+# whole block, and left +15.1 ps of setup and +22.5 ps of slew slack in the
+# flow's extraction against +13.3 and +7.9 ps.
 ECO_ROUTE ?= incremental
 
 $(ECO_RESULTS)/5_9_eco.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_SCRIPTS)

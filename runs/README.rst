@@ -252,6 +252,17 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - 59,124 (950 spares)
      - 7,874.9 (118.8 spares)
      - release20_place.rst, run21_release20.rst, run21_signoff.txt, worst_paths_release20.rst
+   * - 22
+     - 6
+     - run 21's ECO round again with ``ECO_ROUTE=whole`` (clone of commit 56aeb21, 14 threads, lowest priority beside other runs): the same repair, then every signal net rerouted
+     - +13.3 in the flow's extraction after the route (run 21: +15.1)
+     - not read
+     - +11.3 at FF, same extraction (run 21: +11.4)
+     - not read
+     - 0 in routing
+     - as run 21
+     - as run 21
+     - run21_release20.rst (Incremental against whole-block reroute)
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement

@@ -86,7 +86,53 @@ short of its 3 ps setup margin, no path short of its 3 ps hold floor, and
 Incremental against whole-block reroute
 ---------------------------------------
 
-run 22 reroutes run 21's repaired block whole; not finished at this commit.
+Run 22 repeated run 21's ECO round on the same routed database with
+``ECO_ROUTE=whole``, in a clone of the same commit with its own build
+folder, at 14 threads and the lowest scheduling priority, beside run 21's
+ECO round, sign-off, ``--release`` run and hand-off (from 17:13 to 20:05).
+Its repair was run 21's, step for step (455 changed nets, the same slacks
+before the route); then every routed signal net's wires were destroyed and
+the block routed again. Elapsed times are not comparable (run 22 took only
+the cores that the other runs left), so the router's own CPU time stands
+beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - incremental (run 21)
+     - whole block (run 22)
+   * - nets rerouted
+     - 455 changed nets; wires of 227 routed nets destroyed
+     - every signal net (58,300 routed nets' wires destroyed)
+   * - router CPU time, 14 threads
+     - 11 h 26 min 33 s
+     - 17 h 41 min 24 s
+   * - router elapsed time
+     - 54 min 11 s
+     - 2 h 11 min 39 s (shared)
+   * - router violations at the end
+     - 0
+     - 0
+   * - vias
+     - 626,072
+     - 625,422
+   * - setup at SS, flow's extraction after the route
+     - +15.1 ps
+     - +13.3 ps
+   * - hold at FF, same
+     - +11.4 ps
+     - +11.3 ps
+   * - worst slew slack, same
+     - +22.5 ps
+     - +7.9 ps
+
+The whole-block route took about 55% more router CPU time, the same as the
+base route of the block (17 h 23 min in 1 h 26 min 34 s), and ended 1.8 ps
+of setup and 14.6 ps of slew slack worse, since it reroutes nets that
+repair judged on their released extraction. The incremental route stays the
+default (``ECO_ROUTE=incremental``), with the whole block as its fallback.
+Run 22's result was used for this comparison only.
 
 Sign-off
 --------

@@ -234,6 +234,14 @@ Closed:
   repaired 455 nets against the merged extraction and rerouted them to 0
   violations in 54 min; the flow's extraction after the route read the
   estimate's setup (+15.1 ps) and 0.6 ps less hold (+11.4 ps).
+- Incremental against whole-block reroute in the ECO round: run 22 rerouted run 21's repaired block whole (``ECO_ROUTE=whole``),
+  at the same 14 threads but at the lowest priority beside other runs: its
+  router took 17 h 41 min of CPU time against 11 h 26 min for run 21's
+  incremental route, and ended at +13.3 ps of setup, +11.3 ps of hold and
+  +7.9 ps of slew slack in the flow's extraction, against +15.1, +11.4 and
+  +22.5 ps. The incremental route stays the default
+  (runs/run21_release20.rst). Its elapsed time (2 h 12 min, shared) was not
+  measured on an idle machine.
 
 - Clean rebuild and sign-off: run 14, one `make signoff` from a clean
   checkout of commit 707982e, passes every check of the whole `signoff
@@ -332,7 +340,6 @@ Open:
   route, to leave memory to run 21's router), so the sign-off of both
   levels, the own checks, the hand-off read-back and the compare of ECO
   1's GDS with run 17's have not run (runs/rebuild_release12.rst).
-- Incremental against whole-block reroute in the ECO round: run 22 reroutes run 21's repaired block whole; not finished at this commit.
 - The hand-off's shift SDCs fail their reference item at both corners (the
   only failed items of release 2.0's read-back, ``clk`` from ``u_residual.valid_line[16]`` at SS and ``spare_39_flop_1`` at FF, where sign-off takes ``u_tick.price7[13]`` and ``u_tick.base_cumulative6[9]``). With
   ``scan_en`` held at 1, stock OpenSTA disables a clock gate's clock arc as
