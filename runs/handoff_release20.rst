@@ -13,8 +13,27 @@ two shift reference items, the listed miss of release 1.1's views
 shift SDCs' port budgets count from an ungated register, at FF from a spare
 flop on the ungated register tree. The func SDCs take sign-off's registers
 at both corners, and the flat views and the models give the sign-off's
-worst output slacks exactly. ``make handoff-check-bad`` was not run on
-these views (it last ran on release 1.1's).
+worst output slacks exactly. ``make handoff-check-bad FLOW_THREADS=2`` on
+the same views, beside the second ``--release`` run, refused all thirteen
+broken views in 18 min:
+
+.. code-block:: text
+
+   handoff_bad: lef_swapped refused
+   handoff_bad: lef_resized refused
+   handoff_bad: lef_supply_layer refused
+   handoff_bad: lef_covered refused
+   handoff_bad: gds_outline refused
+   handoff_bad: lib_port_removed refused
+   handoff_bad: lib_arc_removed refused
+   handoff_bad: lib_late_output refused
+   handoff_bad: lib_early_output refused
+   handoff_bad: libearly_late_output refused
+   handoff_bad: sdc_changed_output refused
+   handoff_bad: sdc_unknown_port refused
+   handoff_bad: sdc_other_reference refused
+   handoff_bad: every bad view was refused, as it must be
+
 
 The read-back's output:
 

@@ -53,10 +53,12 @@ SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone of commit
 project's own checks pass on its netlist; runs/signoff.csv holds its
 figures (`--record`). `signoff run --release` on its results, in run 21's
 checkout brought forward to commit 9c61660, passes too (SIGNOFF PASS, 29
-checks, the record check among them; runs/run21_release.txt). `make
+checks, the record check among them), and again at commit 844608f with
+signoff/pending holding the hand-off row (runs/run21_release.txt). `make
 handoff` there builds every view, and `make handoff-check` passes 40 of its
 42 judged items: the two shift SDCs name an ungated register as their port
-budgets' reference where sign-off names a gated one
+budgets' reference where sign-off names a gated one; `make
+handoff-check-bad` refuses all thirteen broken views
 (runs/handoff_release20.rst). The commits after 56aeb21
 change records, report scripts (`make flow-captured`), the spare list that
 `make spare-list` generates and a probe script, none of which a flow stage
@@ -195,7 +197,7 @@ KLayout, as installed.
 | `make handoff` | builds the layout, then the hand-off views in build/handoff: GDS, LEF abstract, SS and FF timing models (a late library for max analysis and an early one for min, with the derates and the top's driver delays), netlist, SS and FF SPEF, stand-alone func and shift SDC for each corner, pin orders |
 | `make handoff-views`, `make handoff-check` | the views of an existing run (HANDOFF_RESULTS), and their read-back as an integrator would (LEF size and pin order, the models' ports and arcs in OpenSTA, port timing from the models against the sign-off's figures); `make handoff-check-bad` feeds each read-back check a broken view |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make flow-captured` | every endpoint of a path from the ring bridge's captured frame at a stage, each a decode register, write data or a scan input and none among the 100 worst |
+| `make flow-captured` | every endpoint of a path from the ring bridge's captured frame at a stage, each a decode register, write data or a scan input and none among the 100 worst, and no path from the frame's address or command bits into write data (`FLOW_SPEF` for a routed stage's extraction) |
 | `make spare-list` | the spare list (name, master, location, cluster) and each bank register's nearest cluster, from a stage's database, into flow/spare_list.txt |
 | `make flow-image`, `make flow-timing`, `make flow-clock` | the layout picture, the worst paths and the clock tree report of a stage |
 | `make flow-eco` | the ECO round on the routed database in the eco variant (port-register and slow clock leaves, slew, setup and hold against extracted parasitics with the changed nets estimated, then a route of the changed nets, or of the whole block with `ECO_ROUTE=whole`, and threshold-voltage swaps); `make flow-final` runs it after routing, and its GDS is the released layout |
