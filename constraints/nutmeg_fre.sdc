@@ -24,8 +24,17 @@ if {$sdc_mode in {func abstract}} {
     # scan_en is held low in functional operation
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$shift} {
-    # scan_en is held high while the chains shift
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is held high while the chains shift. The constant goes on the
+    # scan flops' SE pins, which with the clock gates' SE pins are all that
+    # scan_en drives through its buffer tree. A clock gate whose SE is held
+    # at 1 passes every clock edge in the block, but a stock OpenSTA session
+    # disables its CLK to GCLK arc under a constant SE (probe:
+    # scripts/icg_shift_probe.py), times no register behind a gate, and then
+    # takes the port budgets' reference register among the ungated ones
+    # alone. With the gates' SE pins left free, every register is clocked in
+    # shift mode in each session, as in the block, and the gates' enable
+    # checks, scan_en's included, are timed at the shift period.
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 }
 
 # derates
@@ -127,3 +136,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # hold is meaningless across the asynchronous handshake into ring_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# In shift mode scan_en, timed against clk, also reaches the SE pins of the
+# two clock gates in the ring_clk domain (u_ring's access and delay gates),
+# since the constant sits on the scan flops alone. scan_en is static while
+# the chains shift and changes only between shift and capture, with both
+# clocks at 10 ns: the path gets one ring_clk period in place of the
+# handshake's core period, counted as the crossings are, without latency.
+if {$shift} {
+    set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
