@@ -460,7 +460,13 @@ Clocks
 The two clocks are asynchronous. Setup is timed at SS (0.63 V, 100 C) and
 hold at SS and FF, with 5% on-chip variation on cells and nets. There are two
 timing modes. In ``func`` the ``scan_en`` input is held at 0, and in
-``shift`` it is held at 1 with both clocks at 10 ns. The flow itself
+``shift`` it is held at 1 with both clocks at 10 ns. In the shift
+constraints the constant sits on the scan flops' scan-enable pins, which
+with the clock gates' test enables are all that ``scan_en`` drives, and the
+gates' test enables stay free: a stock OpenSTA session passes no clock
+through a gate whose test enable is a constant 1, and would then time no
+register behind a gate. ``scan_en`` into the two ``ring_clk`` gates is
+bounded there to one ``ring_clk`` period. The flow itself
 leaves ``scan_en`` free, so that placement and repair see the functional
 and the shift paths together (and shift paths get hold repair), and gives
 ``scan_en`` into ``clk`` five clock periods for setup. That leaves 4376 ps,
