@@ -161,6 +161,11 @@ Clocks and port budgets
 asynchronous to each other. Both resets are synchronous, so each clock must
 run while its reset is held. Clock uncertainty is 28 ps for setup and 8 ps
 for hold. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
+The shift SDCs hold the scan flops' SE pins at 1 by case analysis and leave
+the clock gates' test enables free: a stock OpenSTA session passes no clock
+through a gate whose test enable is a constant 1, and would then leave every
+gated register untimed. ``scan_en`` into the two ``ring_clk`` gates is
+bounded to one ``ring_clk`` period.
 
 .. list-table::
    :header-rows: 1
