@@ -11,7 +11,7 @@ multiply lanes and seven SRAM macros.
 
 <img src="runs/images/release20_run21_final.png" width="520" alt="release 2.0, run 21, routed: spare clusters in magenta">
 
-Release 2.0, run 21, routed (spare clusters in magenta; runs/run21_release20.rst).
+Release 2.0, run 21, routed (spare clusters in magenta; runs/run21_release20.rst). Run 23, release 2.0's build, made the same GDS shape for shape (runs/run23_release20.rst).
 
 ## Releases
 
@@ -20,7 +20,7 @@ Release 2.0, run 21, routed (spare clusters in magenta; runs/run21_release20.rst
 | 1.0 | 775f891 | first hand-off | run 14 (flow of commit 707982e) | `make signoff` at 707982e; `make handoff` at 775f891 |
 | 1.1 | 2078de6 | 1.0 with timing models that take the top's driver delays | run 14 | `make signoff` at 707982e; `make handoff` at 2078de6 |
 | 1.2 | bf04323 | ECO 1 (thresholds loaded while running), an insertion ECO on release 1.1's routed database | run 17 | `make signoff FLOW_THREADS=14` at bf04323 (both levels); not shown to rebuild, see below |
-| 2.0 | 56aeb21 (built by run 21); records up to this README's commit | re-spin: ECO 1 in the RTL, the ring access decode registered, spare cells, the ECO round's fixes | run 21 | see below |
+| 2.0 | aea71b7 (built by run 23); records, documents and signoff/pending up to this README's commit | re-spin: ECO 1 in the RTL, the ring access decode registered, spare cells, the ECO round's fixes, shift constraints that a stock OpenSTA session times in full | run 23 (the same GDS as run 21, built from 56aeb21) | see below |
 
 Release 2.0 rebuilds from a clean clone of its commit with the build folder
 linked to an empty folder outside the checkout:
@@ -35,49 +35,51 @@ make handoff FLOW_THREADS=4 && make handoff-check FLOW_THREADS=4
 
 The layout repeats exactly only at 14 threads (placement and routing
 differ with the thread count). `make signoff` resumes from the last
-finished stage when stopped. In run 21 the flow's stages took 3 h 52 min
-to GDS (detailed routing 1 h 27 min, the ECO round 1 h 11 min beside a
-lower-priority run on the idle cores), and the sign-off with the own checks
-beside it about 32 min.
+finished stage when stopped. In run 23 the flow's stages took 3 h 35 min
+to GDS (detailed routing 1 h 24 min, the ECO round 1 h 10 min, both with
+the machine to themselves), the sign-off with the own checks beside it
+24 min, `make handoff` 7 min and `make handoff-check` 11 min.
 
 ## Release 2.0
 
-Release 2.0 passes the sign-off but is not signed off as a release: one of
-its release targets, the hand-off read-back, misses two items after three
-attempts (below; signoff/pending holds them as a row of the project's own).
-Run 21 is `make signoff FLOW_THREADS=14
+Release 2.0 is signed off. Run 23 is `make signoff FLOW_THREADS=14
 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone of commit
-56aeb21, stopped once in detailed routing and resumed in the same folder
-(runs/run21_release20.rst). Its whole `signoff run` passes (SIGNOFF PASS,
-28 checks passed and none failed, runs/run21_signoff.txt) and the
-project's own checks pass on its netlist; runs/signoff.csv holds its
-figures (`--record`). `signoff run --release` on its results, in run 21's
-checkout brought forward to commit 9c61660, passes too (SIGNOFF PASS, 29
-checks, the record check among them), and again at commit 844608f with
-signoff/pending holding the hand-off row (runs/run21_release.txt). `make
-handoff` there builds every view, and `make handoff-check` passes 40 of its
-42 judged items: the two shift SDCs name an ungated register as their port
-budgets' reference where sign-off names a gated one; `make
-handoff-check-bad` refuses all thirteen broken views
-(runs/handoff_release20.rst). The commits after 56aeb21
-change records, report scripts (`make flow-captured`), the spare list that
-`make spare-list` generates and a probe script, none of which a flow stage
-or the sign-off's configuration reads; `make -n flow-final` in run 21's
-checkout brought forward to release 2.0's commit rebuilds nothing.
+aea71b7, started once and not stopped (runs/run23_release20.rst). Its
+whole `signoff run` passes (SIGNOFF PASS, 28 checks passed and none
+failed, runs/run23_signoff.txt), the project's own checks pass on its
+netlist, and runs/signoff.csv holds its figures (`--record`). `signoff run
+--release` on its results, in the same checkout brought forward to commit
+593b62d (records, documents and the emptied signoff/pending; runs/signoff.csv as run 23 wrote it), passes too
+(SIGNOFF PASS, 29 checks, the record check's 30 items among them; runs/run23_release.txt). `make handoff` in the same checkout
+builds every view, and `make handoff-check` passes every one of its 42
+judged items (runs/handoff_release20.rst). The commits after aea71b7
+change records, documents and signoff/pending, which no flow stage reads;
+the sign-off reads signoff/pending (empty from commit cc82dcf) and the
+specification, and passed `--release` with both as they stand at 593b62d.
 
-| item | release 1.1 (run 14) | release 2.0 target | release 2.0 (run 21) |
+Commit aea71b7 changed the block's constraints in shift mode only, so that
+the hand-off's shift SDCs name sign-off's reference registers (the two
+items that release 2.0's first build, run 21, missed; runs/handoff_shift_sdc.rst).
+Flow mode runs the same commands, and run 23 repeated run 21 stage for
+stage: its GDS equals run 21's shape for shape (scripts/gds_compare.py),
+and every sign-off figure is run 21's but those of the shift constraints
+(exceptions 7 for 6, timed endpoints 24,157 for 24,048). Run 21's records
+(runs/run21_release20.rst, run21_signoff.txt, run21_release.txt) stand
+for the same layout.
+
+| item | release 1.1 (run 14) | release 2.0 target | release 2.0 (run 23; run 21 the same) |
 |---|---|---|---|
 | setup, SS, func | +12.8 ps (ring access decode) | at least +12.0 ps; no path from `u_bridge.captured*` among the 100 worst endpoints; the class that then sets the slack named | +15.1 ps, set by the factor slices' projection multiply-accumulate (`slice[3].u_slice.weight_operand[5]` to `projection_sum[21]`, then `product[8]` to `factor[0].accumulator[12]` in slice 5); paths from `u_bridge.captured` end at 349 decode and write-data registers, the worst at +327.9 ps, where the block's 100th endpoint is at +28.5 ps (`make flow-captured` on the routed block with its SPEF) |
 | hold, FF | +4.86 ps (release 1.2: +4.64) | at least +4.5 ps | +11.2 ps (`scan_in[7]` to `u_ring.input_data[9]`) |
 | gated flops | 95.76% | at least 92%, decode and spare flops counted | 94.09% (5,318 of 5,652; the 57 decode flops behind a gate of their own, the 100 spare flops on the ungated register tree, among the 334 ungated) |
 | worst slew, SS | 318 ps | at most 300 ps | 297.5 ps (`_081363_/B`, a logic input; the scan-enable tree's worst lies below it) |
 | cells | 57,994 | without the spares at most 2% above 58,101 (59,263) | 58,174 without the spares (+0.1%), and 950 spares (50 clusters, 118.8 um2, 1.49% of the cell area): 59,124 |
-| hand-off read-back | all items (release 1.2: one failed) | all items | 40 of 42: the shift SDCs' reference items at SS and FF fail (three attempts; signoff/pending) |
-| CI | about 25 min | about 20 min | 19 min 43 s (1,183 s) on the CI machine at the last landing |
+| hand-off read-back | all items (release 1.2: one failed) | all items | 42 of 42 (run 23's views; run 21's views 40 of 42 with the old shift constraints and 42 of 42 with the new) |
+| CI | about 25 min | about 20 min | 22 min 47 s (1,367 s) on the CI machine at the last landing (19 min 43 s the landing before) |
 
 The worst paths of release 2.0 are in runs/worst_paths_release20.rst
 (three setup at SS func, three hold at FF, the worst of shift), generated
-from run 21's sign-off.
+from run 23's sign-off (the same paths as run 21's).
 
 What release 2.0 changed:
 
@@ -116,6 +118,13 @@ What release 2.0 changed:
   stays on the dont-use list and the ECO sessions apply it; ``scan_en`` gets
   a planned buffer tree after global placement; the hand-off writes and
   reads each SDC in a session of its corner.
+- Shift constraints: ``scan_en``'s constant sits on the scan flops' SE
+  pins and leaves the clock gates' test enables free, since a stock OpenSTA
+  session passes no clock through a gate whose test enable is a constant 1
+  (scripts/icg_shift_probe.py) and then took its port budgets' reference
+  among the ungated registers; ``scan_en`` into the two ``ring_clk`` gates
+  is bounded to one ``ring_clk`` period (runs/handoff_shift_sdc.rst, the
+  specification's timing modes).
 
 Release 1.2's rebuild (run 18, `make signoff FLOW_THREADS=14` in a clean
 clone of commit bf04323, runs/rebuild_release12.rst) rebuilt release 1.1's
@@ -129,12 +138,12 @@ shown to rebuild.
 
 ## Targets and results
 
-Release 2.0 from run 21's whole sign-off (runs/run21_signoff.txt) and the
-own checks of the same `make signoff`, beside release 1.1 from run 14's
+Release 2.0 from run 23's whole sign-off (runs/run23_signoff.txt) and the
+own checks of the same `make signoff` (run 21's are the same figures), beside release 1.1 from run 14's
 (`make signoff` from a clean checkout of commit 707982e). The bench figures
 are the sign-off's bench runs on each release's RTL.
 
-| target | specification | release 2.0 (run 21) | release 1.1 (run 14) |
+| target | specification | release 2.0 (run 23) | release 1.1 (run 14) |
 |---|---|---|---|
 | clock at SS with OCV | 941 ps | +15.1 ps setup | +12.8 ps |
 | hold (SS and FF) | 0 ps with 8 ps uncertainty | +11.2 ps at FF, +28.6 ps at SS | +4.9 ps at FF, +26.5 ps at SS |
@@ -209,15 +218,22 @@ KLayout, as installed.
 
 Closed:
 
-- Release 2.0 build and sign-off: run 21, `make signoff FLOW_THREADS=14
+- Release 2.0 build and sign-off: run 23, `make signoff FLOW_THREADS=14
   SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone of commit
-  56aeb21, passes every check of the whole `signoff run` (28) and the own
-  checks, `signoff run --release` passes on its results (29), and
-  runs/signoff.csv holds its figures. Its release targets are met but the
-  hand-off read-back's: setup +15.1 ps at SS (target 12.0), hold +11.2 ps at
-  FF (4.5), worst slew 297.5 ps at SS (300), 94.09% of flops gated (92%),
-  58,174 cells without the 950 spares (at most 59,263)
-  (runs/run21_release20.rst).
+  aea71b7 (whose flow and sign-off inputs this README's commit keeps),
+  passes every check of the whole `signoff run` (28) and the own checks,
+  `signoff run --release` passes on its results, and runs/signoff.csv holds
+  its figures. Every release target is met: setup +15.1 ps at SS (target
+  12.0), hold +11.2 ps at FF (4.5), worst slew 297.5 ps at SS (300), 94.09%
+  of flops gated (92%), 58,174 cells without the 950 spares (at most
+  59,263), and the hand-off read-back's 42 of 42 items
+  (runs/run23_release20.rst, runs/handoff_release20.rst). Run 21, a clean
+  clone of 56aeb21, made the same layout.
+- Hand-off shift SDCs: they name sign-off's reference registers at SS and
+  FF, on run 21's views with the new shift constraints and on run 23's
+  (runs/handoff_shift_sdc.rst). Three earlier attempts had left the
+  fault in the hand-off alone; the fourth moved shift mode's constant off
+  the clock gates' test enables in the block's own constraints.
 - Ring access decode registered: `make flow-captured` on run 21's routed
   block with its SPEF finds 349 endpoints from ``u_bridge.captured``, all
   decode registers or write data, the worst at +327.9 ps against +28.5 ps
@@ -342,20 +358,6 @@ Open:
   route, to leave memory to run 21's router), so the sign-off of both
   levels, the own checks, the hand-off read-back and the compare of ECO
   1's GDS with run 17's have not run (runs/rebuild_release12.rst).
-- The hand-off's shift SDCs fail their reference item at both corners (the
-  only failed items of release 2.0's read-back, ``clk`` from ``u_residual.valid_line[16]`` at SS and ``spare_39_flop_1`` at FF, where sign-off takes ``u_tick.price7[13]`` and ``u_tick.base_cumulative6[9]``). With
-  ``scan_en`` held at 1, stock OpenSTA disables a clock gate's clock arc as
-  constant, so no register behind a gate is clocked in a stock shift
-  session, and the hand-off session takes an ungated register as the port
-  budgets' reference where sign-off (whose sessions read their own copies
-  of the sequential Liberty) takes a gated one. Three attempts left it: a
-  session a corner, the reference chosen before ``scan_en`` is held (a pin
-  that stock OpenSTA then cannot clock), and a run-time Liberty copy of the
-  gate with its clock arc made rise-only or its function written without
-  the latch (scripts/icg_shift_probe.py: the arc stays disabled). A choice
-  by mode would have to live in the block's own constraints, which every
-  flow stage reads. The func SDCs, which carry the chip's port budgets,
-  take sign-off's registers (runs/handoff_corners_release11.rst).
 - A core reset clears the steps and apply flops that qualify the decode
   registers, not the decode registers themselves. A broken copy whose
   decode steps are not reset is masked by the specified 4-cycle minimum
@@ -395,8 +397,9 @@ Open:
   takes an ungated register (runs/handoff_corners_release11.rst). Choosing
   the register before ``scan_en`` is held names sign-off's register, which
   a stock OpenSTA session then cannot clock in shift mode (FLW-0935 in the
-  same record), so that change was taken back and the shift items stay a
-  listed miss.
+  same record), so that change was taken back, and the views of releases
+  1.1 and 1.2 keep the miss. Release 2.0's shift constraints clear it
+  (runs/handoff_shift_sdc.rst).
   `make handoff-check-bad` still refuses every broken view.
 - Release 1.2 was built in run 14's checkout brought forward, not from a
   clean clone: the patched synthesis and the cone listing of an earlier
