@@ -13,7 +13,9 @@ them back against run 23's sign-off (build/signoff/nutmeg_fre) in 10 min
 51 s, beside the ``--release`` sign-off of the same results: every item
 passes, 42 of 42 judged. The output equals, line for line, that of run
 21's views written with the same constraints (handoff_shift_sdc.rst), and
-the shift SDCs are the same files. BADLINE
+the shift SDCs are the same files. ``make handoff-check-bad FLOW_THREADS=4`` on run 23's views, after the
+``--release`` run, refused all thirteen broken views in 16 min (last line:
+``handoff_bad: every bad view was refused, as it must be``).
 
 .. code-block:: text
 
