@@ -126,13 +126,16 @@ if {$sdc_mode eq "flow"} {
 # clock crossing
 # Ring accesses cross by a four-phase request and acknowledge through
 # two-flop synchronizers, with the data held stable until the handshake
-# closes. One core period bounds the request and the held data, so the data
-# settle before the synchronized request is seen.
+# closes, also through a reset of either side. One core period bounds the
+# request and the held data, so the data settle before the synchronized
+# request is seen.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # hold is meaningless across the asynchronous handshake into clk
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# The acknowledge and the read data held for it return the same way, bounded
-# by one core period, well inside the ring_clk synchronizer's settling.
+# The acknowledge and the answer return the same way, bounded by one core
+# period, well inside the ring_clk synchronizer's settling. The answer is
+# written only as the acknowledge rises, and a core reset keeps an
+# acknowledge that the request still holds up.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # hold is meaningless across the asynchronous handshake into ring_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

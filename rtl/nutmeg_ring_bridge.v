@@ -90,9 +90,13 @@ module nutmeg_ring_bridge (
     end
   end
 
+  // a core reset keeps an acknowledge that the ring's request still holds
+  // up, so the ring may be sampling its answer: the request is then not
+  // refused a second time after the reset, and the answer stays as it is
+  // until the ring has taken it and lowered the request
   always @(posedge clk) begin
     if (reset) begin
-      acknowledge_q <= 1'b0;
+      acknowledge_q <= acknowledge_q && request_sync;
     end else if (answer_ready || refusing) begin
       acknowledge_q <= 1'b1;
     end else if (!request_sync) begin
@@ -134,8 +138,8 @@ module nutmeg_ring_bridge (
     end
   end
 
-  // the answer is not cleared by reset, so that it stays stable for a ring
-  // side that samples it after a core reset has cut the acknowledge short
+  // the answer is not cleared by reset: it is written only at the edge that
+  // raises the acknowledge, and holds until the acknowledge next rises
   reg [16:0] answer;
 
   always @(posedge answer_clk) begin

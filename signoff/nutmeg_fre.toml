@@ -72,4 +72,4 @@ reason = "held stable while the request is high, captured under the synchronized
 scheme = "qualified"
 from = ["u_bridge.answer"]
 to = ["u_ring.answer_data", "u_ring.answer_refused"]
-reason = "held stable while the acknowledge is high, captured under the synchronized acknowledge"
+reason = "written only as the acknowledge rises and held until it next rises, a core reset included, captured under the synchronized acknowledge"
