@@ -19,8 +19,8 @@ CHECK_CELLS = $(CHECK_WORK)/cells.v
 CHECK_OPENROAD = $(OPENROAD) -exit -no_init -threads 1
 
 .PHONY: checks checks-bad
-checks: check-scan check-four-state check-power check-gated check-slvt
-checks-bad: check-scan-bad check-four-state-bad check-power-bad check-gated-bad check-slvt-bad
+checks: check-scan check-four-state check-crossing-hold check-power check-gated check-slvt
+checks-bad: check-scan-bad check-four-state-bad check-crossing-hold-bad check-power-bad check-gated-bad check-slvt-bad
 
 # the netlist of an earlier stage, to use as CHECK_NETLIST while working
 .PHONY: check-netlist
@@ -74,6 +74,27 @@ check-four-state-bad:
 		{ echo "four_state did not report the unknown header"; cat $(CHECK_WORK)/four_state_bad.log; exit 1; }
 	@cat $(CHECK_WORK)/four_state_bad.log
 	@echo "four_state failed on the RTL with a reset removed, as it must"
+
+# answer held through a core reset at every point of a read's handshake
+.PHONY: check-crossing-hold check-crossing-hold-bad
+check-crossing-hold:
+	$(CHECKS_ROOT)/scripts/crossing_hold.sh $(CHECK_RTL) $(CHECK_WORK)/crossing_hold
+
+check-crossing-hold-bad:
+	@rm -rf $(CHECK_WORK)/crossing_hold_bad && mkdir -p $(CHECK_WORK)/crossing_hold_bad
+	@cp -r $(CHECKS_ROOT)/rtl $(CHECK_WORK)/crossing_hold_bad/rtl
+	@sed -i -f $(CHECKS_ROOT)/tests/cases/crossing_hold_rewrite.sed $(CHECK_WORK)/crossing_hold_bad/rtl/nutmeg_ring_bridge.v
+	@! cmp -s $(CHECKS_ROOT)/rtl/nutmeg_ring_bridge.v $(CHECK_WORK)/crossing_hold_bad/rtl/nutmeg_ring_bridge.v || \
+		{ echo "the sed script changed nothing"; exit 1; }
+	@if $(CHECKS_ROOT)/scripts/crossing_hold.sh $(CHECK_WORK)/crossing_hold_bad/rtl $(CHECK_WORK)/crossing_hold_bad \
+		> $(CHECK_WORK)/crossing_hold_bad.log 2>&1; then \
+		echo "crossing_hold passed a bridge whose reset drops the acknowledge"; exit 1; \
+	fi
+	@grep -q "VIOLATION.*answer changed .* after the acknowledge rose and before the ring took it" \
+		$(CHECK_WORK)/crossing_hold_bad.log || \
+		{ echo "crossing_hold did not report the rewritten answer"; cat $(CHECK_WORK)/crossing_hold_bad.log; exit 1; }
+	@cat $(CHECK_WORK)/crossing_hold_bad.log
+	@echo "crossing_hold failed on the bridge whose reset drops the acknowledge, as it must"
 
 # power ratios from the bench's windows on the final netlist, and operand isolation in the quarter window
 POWER_WORK = $(CHECK_WORK)/power
