@@ -210,7 +210,7 @@ KLayout, as installed.
 | `make spare-list` | the spare list (name, master, location, cluster) and each bank register's nearest cluster, from a stage's database, into flow/spare_list.txt |
 | `make flow-image`, `make flow-timing`, `make flow-clock` | the layout picture, the worst paths and the clock tree report of a stage |
 | `make flow-eco` | the ECO round on the routed database in the eco variant (port-register and slow clock leaves, slew, setup and hold against extracted parasitics with the changed nets estimated, then a route of the changed nets, or of the whole block with `ECO_ROUTE=whole`, and threshold-voltage swaps); `make flow-final` runs it after routing, and its GDS is the released layout |
-| `make own-checks` | the project's own checks on the released netlist: scan shift through every chain, the four-state run, the power ratios with the operand toggle count, the gated-flop share and the SLVT share (`make checks-bad` runs each on its bad inputs) |
+| `make own-checks` | the project's own checks on the released netlist: scan shift through every chain, the four-state run, the ring answer held through core resets at every offset of a read's handshake (RTL), the power ratios with the operand toggle count, the gated-flop share and the SLVT share (`make checks-bad` runs each on its bad inputs) |
 
 `build/` holds every result and is never committed.
 
