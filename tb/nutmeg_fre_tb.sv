@@ -15,6 +15,10 @@ module nutmeg_fre_tb;
   localparam int EFFECT_LAST = 29;
   localparam int EFFECT_PROBE = 2 * LATENCY + 8;
 
+  // the answer is raised two clk edges after the effect edge, so a core reset
+  // first sampled this late finds the access answered at every ring phase
+  localparam int ANSWERED_LAST = EFFECT_LAST + 2;
+
   // ring expectations
   localparam int EXPECT_IDLE = 0;
   localparam int EXPECT_WORD = 1;
@@ -2339,9 +2343,12 @@ module nutmeg_fre_tb;
       $display("trace cut %s %s offset %0d: refused %0d, next refused %0d", write ? "write" : "read",
                to_next ? "to next" : "least", offset, header[10], next_header[10]);
 
-    // the cut access: refused when the reset came first, executed once or not at all
+    // the cut access: refused when the reset came first, served when the answer did, executed once or not at all
     if (offset <= 0 && !header[10])
       fail($sformatf("an access whose frame ended %0d clk cycles after a core reset began was not refused", -offset));
+    if (offset >= ANSWERED_LAST && header[10])
+      fail($sformatf("an access answered before a core reset began %0d clk cycles after its frame's end came back refused",
+                     offset));
 
     // the next access
     if (to_next && !next_header[10])
