@@ -7,7 +7,7 @@ module crossing_hold_tb;
   localparam int RESET_CYCLES = 4;
   localparam int FRAME_SPACING = 16;
   localparam int RING_DELAY = 12;
-  localparam int FIRST_OFFSET = -3;
+  localparam int FIRST_OFFSET = -12;
   localparam int PAST_CAPTURE = 3;
   localparam int REPORT_LIMIT = 20;
 
