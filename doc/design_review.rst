@@ -184,9 +184,11 @@ intended coverage. Results are kept with the run records.
        and executes it again, which can replay a Start command.
      - serious
      - After a core reset the core side of the crossing answers a pending
-       request as refused without executing it, and accepts new requests
-       only after that handshake closes. The least reset length includes
-       the settling of the synchronizers.
+       request that it has not yet answered as refused without executing
+       it, and accepts new requests only after that handshake closes. An
+       acknowledge that the request still holds up is kept through the
+       reset with its answer, so the ring never samples a rewritten answer.
+       The least reset length includes the settling of the synchronizers.
      - The reset runs, with a core reset in each cycle of a ring access
        carrying a Start command, checking that it takes effect at most once
        and that the next access is served.

@@ -282,8 +282,12 @@ Resets
      - 4 ``ring_clk`` cycles
      - ``ring_clk``
 
-The two resets may be asserted and released in either order, and either
-may be applied alone. The effect of each is given in the Nutmeg-FRE
+At power-up, ``ring_rst_n`` must be asserted before ``rst_n`` is
+released. The core cannot tell a request that the ring raises from its
+power-up state from a real one, and the ring withdraws its request within
+two ``ring_clk`` edges of its reset, inside the core's refusal window after
+reset. After power-up the two resets may be asserted and released in either
+order, and either may be applied alone. The effect of each is given in the Nutmeg-FRE
 interface, Resets. A ring access that reaches the core within 31 ``clk``
 cycles of the first edge at which ``rst_n`` is sampled high is refused and
 not executed, so the host retries an access that comes back refused after a

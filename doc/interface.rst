@@ -185,16 +185,19 @@ committed at slot ``s + G - 1`` unless a tick accepted in slots ``s + 1`` to
 and its member is issued again at the next free slot.
 
 The credit is a count from 0 to 256. It saturates at 256. Updates take
-effect from the following slot:
+effect from the following slot, apart from the full pass:
 
 * an accepted tick adds ``SWEEP_CREDIT`` (0 to 2),
 * a committed token takes 1,
-* the full-pass command sets 256,
+* the full-pass command sets 256 from its own slot ``s``, so a token can be
+  issued in ``s``,
 * a quiet refill sets 256. The quiet count is the number of running slots
   with no accepted tick since the last accepted tick or since start. When it
   reaches ``8 * G`` and an accepted tick has come since the last refill, the
   credit is set to 256. With no ticks the sweep therefore finishes one full
   pass after the last tick and then stops.
+
+A set to 256 overrides a commit that takes effect in the same slot.
 
 The quiet count restarts whenever start takes effect, from stopped or from
 stopping, and the start's slot is its first quiet slot unless a tick is
@@ -445,6 +448,7 @@ refused while the engine is running or stopping.
      -
      - [3:0] factor: ``STAGE0`` to ``STAGE2`` = accumulator, sign-extended to 48 bits
 
+Bits that a register does not name are ignored on write and read as 0.
 A write to a read-only register, a read of a write-only one, a table number
 above 3 and a factor above 11 are refused. A ``CONTROL`` write with both start
 and stop set is refused. Clear accumulators while the engine is running or
@@ -467,8 +471,8 @@ with bit 4 set:
   the command's slot ``s``, which is the start's or the stop's slot when the
   write carries a start or a stop. Like those, it follows the ring handshake.
   At the specified clocks it comes 28 or 29 ``clk`` edges after the
-  ``ring_clk`` edge that ends the frame, one edge later than in release
-  1.2.
+  ``ring_clk`` edge that samples the idle cycle after the frame's third
+  word, one edge later than in release 1.2.
 * Thresholds are read only at the trigger compare, in the cycle before the
   trigger registers: the score of slot ``t`` is compared in the cycle after
   edge ``t + LATENCY - 1``. The new pair therefore judges the scores of every
@@ -539,7 +543,8 @@ SRAM contents and survive both resets.
      - engine stopped, ticks and tokens in flight discarded with no write-back
        and no trigger, accumulators 0, credit 0, quiet refill disarmed,
        ``SWEEP_MEMBER`` 0, registers and counters at their reset values,
-       trigger outputs 0, handshake answer cleared
+       trigger outputs 0, handshake logic idle except for an acknowledge
+       that the request still holds up
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - ring outputs 0, words in the forwarding delay discarded, framer waits
@@ -559,12 +564,17 @@ A core reset leaves the engine stopped with the accumulators clear, but the
 price state in the SRAMs is whatever the ticks before the reset left, so the
 host repeats the start-of-day procedure before the next start.
 
-After a core reset the engine answers a request that is still pending as
-refused, without executing it, and accepts new requests once that
-handshake has closed. A frame taken shortly before or during a core reset
+A core reset keeps an acknowledge that is up while the request is still
+high, together with its answer, until the ring lowers the request. An
+access that the core had answered before the reset therefore leaves with
+that answer. After a core reset the engine answers a request that is still
+pending and not yet answered as refused, without executing it, and accepts
+new requests once that handshake has closed. A frame taken shortly before or during a core reset
 can raise its request after a short reset has ended, so every request that
 reaches the core in the 31 ``clk`` cycles from the first edge at which
-``rst_n`` is sampled high is refused in the same way. An access framed
+``rst_n`` is sampled high is refused in the same way. In port terms, an
+access is refused when its effect edge would come no later than 35 ``clk``
+edges after the first edge at which ``rst_n`` is sampled high. An access framed
 before a core reset is thus executed before it or not at all, and a reset of
 either side alone never replays an access. After a ring reset the ring
 raises no request until the acknowledge of an earlier one has fallen.

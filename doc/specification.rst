@@ -481,8 +481,12 @@ the access held stable, the core side executes it and raises an acknowledge
 with the answer held stable, and each side then lowers its signal in turn
 (four-phase handshake). Request and acknowledge each pass a two-flop
 synchronizer, and the held data is sampled only after the synchronized
-control signal has changed. The paths of the crossing are bounded to one core
-clock period (941 ps) in both directions and have no hold check, so the held
+control signal has changed. The answer is written only at the edge that
+raises the acknowledge. A core reset keeps an acknowledge that the request
+still holds up, so the answer stays as it is while the ring may sample it
+and the request is not refused a second time. A ring reset keeps the
+request's data, which the core may still be capturing. The paths of the
+crossing are bounded to one core clock period (941 ps) in both directions and have no hold check, so the held
 data settle before the synchronized control signal is seen. The constraints
 give this exception with its reason. Behaviour around a reset of
 either side is given in the Nutmeg-FRE interface, Resets.
@@ -871,14 +875,31 @@ lengths in the Nutmeg-FRE interface, Resets.
 Ring handshake
 ~~~~~~~~~~~~~~
 
-The request is raised after the idle cycle that ends a three-word frame,
-three ``ring_clk`` cycles after its header. Its synchronizer, the register
+The request is raised two ``ring_clk`` cycles after the edge that samples
+the idle cycle ending a three-word frame. Its synchronizer, the register
 access and the acknowledge together take nine ``clk`` edges (8.5 ns), less
-than one ``ring_clk`` cycle, and the acknowledge synchronizer adds two to three
-``ring_clk`` cycles. The answer is back six to seven cycles after the
-header, against the 12 cycles after which the header leaves. Lowering both
-signals takes as long again, so the handshake closes ten to eleven cycles
-after the header, within the host's spacing of 16.
+than one ``ring_clk`` cycle, and the acknowledge synchronizer adds two
+cycles. With the header sampled at ``ring_clk`` edge ``k``, the handshake
+runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_clk`` edge
+     - event
+   * - ``k + 5``
+     - request raised
+   * - ``k + 7``
+     - acknowledge synchronized
+   * - ``k + 8``
+     - answer taken and request lowered
+   * - ``k + 10``
+     - acknowledge seen low, handshake closed
+   * - ``k + 12``
+     - header leaves
+
+The answer is therefore taken four cycles before the header leaves, and the
+handshake closes well within the host's spacing of 16.
 
 A frame whose idle cycle comes just before or during a core reset raises its
 request two ``ring_clk`` cycles (20 ns) later. A core reset of the least

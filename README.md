@@ -90,8 +90,9 @@ What release 2.0 changed:
   and control section). The captured frame feeds only 57 decode registers,
   behind a clock gate of their own, and write data; the accumulator read
   takes a second cycle. Every ring command takes effect one ``clk`` edge
-  later, 28 or 29 edges after the frame's end as the bench measures it
-  (27 to 28 on release 1.2's RTL). Run 21's sign-off passes the bench (16
+  later, 28 or 29 edges after the `ring_clk` edge that samples the idle
+  cycle after the frame's third word, as the bench measures it (27 to 28 on
+  release 1.2's RTL). Run 21's sign-off passes the bench (16
   of 16), coverage (100% of lines and branches) and mutants: 29 of 30, and
   18 of 20 in control logic (release 1.1: 30 of 30). The new survivor,
   mutant 26, holds the staging registers' clock-gate enable at 1, and since
@@ -151,7 +152,7 @@ are the sign-off's bench runs on each release's RTL.
 | sustained tick rate | 531 M ticks/s at six lanes | 531.35 | 531.35 |
 | latency | at most 24 cycles at six lanes | 23, every tick-source trigger checked | 23 |
 | full sweep | every 512 cycles | 512 | 512 |
-| ring command effect | (interface: 28 or 29 `clk` edges after the frame's last `ring_clk` edge) | 28 to 29 | 27 to 28 (release 1.2's RTL) |
+| ring command effect | (interface: 28 or 29 `clk` edges after the `ring_clk` edge that samples the idle cycle after the frame's third word) | 28 to 29 | 27 to 28 (release 1.2's RTL) |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | floorplan | 52% utilization, 1.5:1 | 55.6% at sign-off, 192.866 x 129.6 um | 52.7% at floorplan, 1.504:1; 54.8% at sign-off |
