@@ -13,7 +13,7 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: help test function early signoff signoff-run own-checks
 help:
-	@echo "make test      the CI suite: lock, design, bench, mutants and coverage, the flow through placement, --early and the floorplan check"
+	@echo "make test      the CI suite: lock, design, bench, mutants and coverage, the flow through placement, --early and the floorplan check, the crossing hold check"
 	@echo "make signoff   rebuild to GDS and sign off with the project's own checks"
 	@echo "make handoff   GDS, abstract, SS and FF timing views, netlist, SPEF, SDC and pin orders in build/handoff"
 
@@ -23,6 +23,7 @@ help:
 .PHONY: test-flow
 test:
 	$(MAKE) -j 2 function test-flow
+	$(MAKE) -j 1 check-crossing-hold check-crossing-hold-bad
 
 # The suite places in a variant of its own, ci, without timing-driven global
 # placement: the timing-driven placer's repair calls took 13 of the suite's

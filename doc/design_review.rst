@@ -191,7 +191,12 @@ intended coverage. Results are kept with the run records.
        The least reset length includes the settling of the synchronizers.
      - The reset runs, with a core reset in each cycle of a ring access
        carrying a Start command, checking that it takes effect at most once
-       and that the next access is served.
+       and that the next access is served, and that an access whose reset
+       is first sampled two or more edges after its effect edge comes back
+       served. ``make check-crossing-hold`` on the RTL, with a least-length
+       core reset at every ``clk`` offset around a read's acknowledge over
+       16 ring phases, checking that the answer never changes between the
+       acknowledge's rise and the ring's capture.
    * - C3
      - The start-of-day procedure did not clear the factor accumulators, so
        a member's first score of the new day carried the previous day's

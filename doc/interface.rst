@@ -564,10 +564,13 @@ A core reset leaves the engine stopped with the accumulators clear, but the
 price state in the SRAMs is whatever the ticks before the reset left, so the
 host repeats the start-of-day procedure before the next start.
 
-A core reset keeps an acknowledge that is up while the request is still
-high, together with its answer, until the ring lowers the request. An
-access that the core had answered before the reset therefore leaves with
-that answer. After a core reset the engine answers a request that is still
+The core raises the acknowledge with its answer two ``clk`` edges after
+the access's effect edge. A core reset keeps an acknowledge that is up while
+the request is still high, together with its answer, until the ring lowers
+the request. An access that the core had answered before the reset
+therefore leaves with that answer. In port terms, an access comes back with
+its answer, its read data or its write executed, when ``rst_n`` is first
+sampled low two or more ``clk`` edges after its effect edge. After a core reset the engine answers a request that is still
 pending and not yet answered as refused, without executing it, and accepts
 new requests once that handshake has closed. A frame taken shortly before or during a core reset
 can raise its request after a short reset has ended, so every request that

@@ -198,7 +198,7 @@ KLayout, as installed.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command, run by CI: the function checks beside the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) in a variant of its own, `ci`, whose global placement is not timing-driven, each of those stopping checks on a bad input, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
+| `make test` | the test command, run by CI: the function checks beside the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) in a variant of its own, `ci`, whose global placement is not timing-driven, each of those stopping checks on a bad input, the floorplan and scan check and its failing case, `signoff run --early` on the placed database, and the crossing hold check on the RTL with its failing case |
 | `make function` | the lock, design, bench, mutants and coverage checks alone |
 | `make flow-place`, `make flow-final` | the flow through placement, or to GDS |
 | `make signoff` | rebuilds to GDS, then runs the whole `signoff run` and the project's own checks on the netlist, side by side; stopped, it resumes from the same build folder |
