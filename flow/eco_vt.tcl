@@ -116,9 +116,12 @@ utl::info FLW 971 "$swapped drivers of slew misses swapped to SLVT"
 # Setup by threshold voltage alone: the driving cells of each path short
 # of the margin take the SLVT flavour, path by path. repair_timing's own
 # swaps go through the global router's callback, which crashed in
-# GlobalRouter::addDirtyNet here with placement parasitics too.
-set margin 3.0
-set hold_floor 3.0
+# GlobalRouter::addDirtyNet here with placement parasitics too. The margin
+# is the release's setup target of 12 ps with 3 ps for sign-off's own
+# extraction, and the hold floor the release's hold target of 4.5 ps with
+# the same allowance.
+set margin 15.0
+set hold_floor 7.5
 set faster 0
 set tried {}
 for {set round 0} {$round < 30} {incr round} {
