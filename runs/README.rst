@@ -274,6 +274,17 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - 59,124 (950 spares)
      - 7,874.9 (118.8 spares)
      - run23_release20.rst, run23_signoff.txt, run23_release.txt, handoff_release20.rst, handoff_shift_sdc.rst, worst_paths_release20.rst
+   * - 24
+     - 6
+     - ``make flow-final FLOW_THREADS=14`` in a clean clone of commit 863b288 (ring bridge's reset repair): detailed routing to 0 violations, then the ECO round's route stopped at 1,257 violations, incremental and whole block (FLW-0975); no GDS
+     - +10.0 at global route; -0.5 extracted before the ECO round, +1.5 estimated after its repair
+     - 0
+     - +10.0 at global route; +3.4 before the ECO round, +10.0 estimated after its repair
+     - 0
+     - 0 in detailed routing; 1,257 in the ECO round's route
+     - not counted
+     - not read
+     - run24_release21.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement

@@ -20,7 +20,16 @@ Release 2.0, run 21, routed (spare clusters in magenta; runs/run21_release20.rst
 | 1.0 | 775f891 | first hand-off | run 14 (flow of commit 707982e) | `make signoff` at 707982e; `make handoff` at 775f891 |
 | 1.1 | 2078de6 | 1.0 with timing models that take the top's driver delays | run 14 | `make signoff` at 707982e; `make handoff` at 2078de6 |
 | 1.2 | bf04323 | ECO 1 (thresholds loaded while running), an insertion ECO on release 1.1's routed database | run 17 | `make signoff FLOW_THREADS=14` at bf04323 (both levels); not shown to rebuild, see below |
-| 2.0 | aea71b7 (built by run 23); records, documents and signoff/pending up to this README's commit | re-spin: ECO 1 in the RTL, the ring access decode registered, spare cells, the ECO round's fixes, shift constraints that a stock OpenSTA session times in full | run 23 (the same GDS as run 21, built from 56aeb21) | see below |
+| 2.0 | aea71b7 (built by run 23); records, documents and signoff/pending up to commit e00b0fe | re-spin: ECO 1 in the RTL, the ring access decode registered, spare cells, the ECO round's fixes, shift constraints that a stock OpenSTA session times in full | run 23 (the same GDS as run 21, built from 56aeb21) | see below |
+
+The RTL after release 2.0 differs from it: from commit 863b288 the ring
+bridge keeps an acknowledge that the ring's request still holds up through a
+core reset, with its answer, so the ring never samples an answer that the
+reset rewrites (the specification's clock crossing). That RTL has no layout
+and no sign-off yet. Its first build, run 24 (a clean clone of 863b288),
+stopped in the ECO round, whose route left 1,257 violations
+(runs/run24_release21.rst). Release 2.0 stays the signed-off layout, built
+from commit aea71b7.
 
 Release 2.0 rebuilds from a clean clone of its commit with the build folder
 linked to an empty folder outside the checkout:
@@ -219,9 +228,21 @@ KLayout, as installed.
 
 Closed:
 
+- Ring answer held through a core reset, in the RTL and its tests: a core
+  reset in a read's handshake no longer rewrites the answer while the ring
+  may be sampling it. `make check-crossing-hold` applies a least-length core
+  reset at every ``clk`` offset from 12 edges before a read's acknowledge to
+  past the ring's capture, over 16 ring phases. It passes on the RTL (638
+  cases, 446 served, 192 refused, 0 violations) and fails on the bridge's
+  old reset line (636 violations, `make check-crossing-hold-bad`). The
+  bench's resets run requires an access whose reset is first sampled two or
+  more edges after its effect edge to come back served. It fails on the old
+  bridge (36 errors, bench case ``acknowledge_dropped`` in `make
+  bench-bad`). The layout is open (below).
+
 - Release 2.0 build and sign-off: run 23, `make signoff FLOW_THREADS=14
   SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone of commit
-  aea71b7 (whose flow and sign-off inputs this README's commit keeps),
+  aea71b7 (whose flow and sign-off inputs commit e00b0fe keeps),
   passes every check of the whole `signoff run` (28) and the own checks,
   `signoff run --release` passes on its results, and runs/signoff.csv holds
   its figures. Every release target is met: setup +15.1 ps at SS (target
@@ -352,6 +373,21 @@ Closed:
   own checks pass.
 
 Open:
+
+- The ring bridge's reset repair (commit 863b288) is not laid out or signed
+  off. Run 24's ECO round routed its changed nets in three attempts and then
+  the whole block, and each ended at 1,257 violations. Of these, 714 are on
+  the 103 root nets of the gated clock trees, which carry the tree's
+  double-spacing rule, and most are against the rails. Detailed routing of
+  the same database had reported 0 (runs/run24_release21.rst). The cause is
+  not found. The threshold-voltage stage's new margins (15 ps of setup, a
+  7.5 ps hold floor, commit f2e827e) have not run yet. The hand-off views,
+  runs/signoff.csv and the worst-path excerpts are still release 2.0's.
+- Mutants on the repaired RTL (`signoff run --only
+  lock,design,bench,mutants,coverage`): 29 of 30 and 18 of 20 in control
+  logic, with the same survivors as release 2.0. One is in the bridge
+  (``access_q`` without its reset), and no reset of the specified length
+  shows it. Coverage is 100% of lines and branches.
 
 - Release 1.2 is not shown to rebuild: run 18 rebuilt release 1.1's layout
   exactly and ECO 1's patched synthesis and cone listing file for file, but
