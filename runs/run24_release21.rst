@@ -91,9 +91,30 @@ changed nets, and its last attempt already reported the same 103 root
 nets. So the router in the ECO session flags root-net wires and pins that
 detailed routing of the same database reported clean (base
 5_route_drc.rpt is empty). Run 21's round, with the same scripts, routed
-to 0 violations. The cause has not been found. The next check is a
-routing pass in an ECO-style session on the routed base database with no
-change, to see whether the violations are there before any repair.
+to 0 violations.
+
+The repair is not the cause. A detailed route of the routed base database
+with no change (eco_start.odb, the round's copy of 5_route.odb) in a fresh
+OpenROAD session at 14 threads gives the same kind of violations:
+
+.. code-block:: tcl
+
+   read_db results/asap7/nutmeg_fre/eco/eco_start.odb
+   set ::env(MIN_ROUTING_LAYER) M2
+   set ::env(MAX_ROUTING_LAYER) M7
+   set ::env(MIN_CLK_ROUTING_LAYER) M4
+   source /opt/orfs/flow/platforms/asap7/fastroute.tcl
+   read_guides results/asap7/nutmeg_fre/eco/eco_start.guide
+   detailed_route -output_drc base2_drc.rpt -droute_end_iter 1 -verbose 1
+
+Pin access found the same 16,735 access points as the base route, and the
+first iteration ended at 687 violations (Metal Spacing: 291 on M1, 394 on
+M2, 2 on M3). The same session without the routing-layer lines gave 687
+again, unchanged in its second iteration. Of those, 425 are on 100 root
+nets and 317 of these are against the rails. Run 24's base route had
+reached 0 from the placed database in its own session. So the rules that
+the router applies to these root nets differ between that session and any
+later one on the written database. The cause has not been found.
 
 Results kept in /var/cache/nutmeg/r24 (not committed): every stage to
 5_3_fillcell, the round's repaired database (eco_repaired.odb), its changed
