@@ -378,9 +378,10 @@ Open:
   off. Run 24's ECO round routed its changed nets in three attempts and then
   the whole block, and each ended at 1,257 violations. Of these, 714 are on
   the 103 root nets of the gated clock trees, which carry the tree's
-  double-spacing rule, and most are against the rails. Detailed routing of
-  the same database had reported 0 (runs/run24_release21.rst). The cause is
-  not found. The threshold-voltage stage's new margins (15 ps of setup, a
+  double-spacing rule, and most are against the rails. Detailed routing had
+  reported 0 on that database, but a detailed route of it with no change in
+  a fresh session also stops at 687 such violations, so the repair is not
+  their cause (runs/run24_release21.rst). The cause is not found. The threshold-voltage stage's new margins (15 ps of setup, a
   7.5 ps hold floor, commit f2e827e) have not run yet. The hand-off views,
   runs/signoff.csv and the worst-path excerpts are still release 2.0's.
 - Mutants on the repaired RTL (`signoff run --only
