@@ -248,6 +248,26 @@ set destroyed [eco_destroy_wires [expr {$mode eq "whole" ? "all" : $rerouted}]]
 utl::info FLW 981 "[llength $rerouted] nets changed; wires of $destroyed routed signal nets destroyed ($mode route)"
 global_route -end_incremental
 
+# The tree's root nets carry its double-spacing rule (CTS_ARGS -apply_ndr
+# root_only), and the base route spaced them so. A detailed router that reads
+# the routed database back in a session of its own flags those nets' pin
+# connections against the M1 and M2 rails, which the base route's own session
+# had passed: on run 24's unchanged base database, 687 Metal Spacing
+# violations, every one on a net with the rule, constant over the
+# iterations, so that the round's route stopped at 1,257. With the rule taken
+# off, the same database routed with no violation in one iteration. So the
+# rule comes off before the round's route: the kept wires keep the spacing
+# that they were routed with, and a root net that the round reroutes is
+# routed at the default spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+utl::info FLW 955 "non-default rule taken off $ndr_nets nets ahead of the detailed route"
+
 set converged 0
 set attempts 0
 while {$attempts < 5} {
