@@ -375,7 +375,7 @@ master, place and cluster, and for each bank flop its nearest cluster, the
 distance to it and the number of clusters within 15 um. ECO scripts find
 spares there or by the instance names. ``make spare-list`` writes the list
 from a stage's database (``FLOW_STAGE`` and ``FLOW_VARIANT``). The committed
-list comes from release 2.0's final database (run 21, ``FLOW_VARIANT=eco
+list comes from release 2.1's final database (run 25, ``FLOW_VARIANT=eco
 FLOW_STAGE=6_final``).
 
 .. list-table::
@@ -383,25 +383,25 @@ FLOW_STAGE=6_final``).
 
    * - figure
      - at placement (``ci`` variant, before the decode registers)
-     - release 2.0, final database (run 21)
+     - release 2.1, final database (run 25)
    * - clusters
      - 44, of which 28 on the grid and 16 beside the banks
-     - 50
+     - 52
    * - spare cells, area
      - 836 (88 flops), 104.6 um2, 1.38% of the 7,597 um2 of standard cells
-     - 950 (100 flops), 118.8 um2, 1.49% of the 7,998 um2 of standard cells
+     - 988 (104 flops), 123.6 um2, 1.54% of the 8,025 um2 of standard cells
    * - bank flops, farthest from a cluster
      - 665, 10.2 um
-     - 765, 12.8 um
+     - 765, 11.5 um
    * - bank flops with two to five clusters within 15 um
      - 629 of 665 (36 have one)
-     - 565 of 765 (10 have one, 190 have six to eight)
+     - 576 of 765 (11 have one, 178 have six to eight)
    * - flops behind clock gates, spares counted
      - 94.24% (5,221 of 5,540)
-     - 94.09% (5,318 of 5,652)
+     - 94.02% (5,318 of 5,656)
    * - SLVT cells, spares counted
      - 19.8% of 57,414
-     - 10.0% of 59,124
+     - 9.6% of 59,528
    * - scan chains
      - 750 or 751 flops on ``clk`` in chains 0 to 6, 288 on ``ring_clk``
      - 766 or 767 flops on ``clk`` in chains 0 to 6, 288 on ``ring_clk``
@@ -425,7 +425,7 @@ the new loads and the next SI.
 A change of ECO 1's size, 145 cells placed beside 32 flops, stays an
 insertion ECO, made as ECO 1 was, by cells added among locked cells and
 nets routed again. Its 32 data selects alone would need the AOI22 and OAI22
-of 16 clusters, and 7 clusters lie within 15 um of the threshold flops.
+of 16 clusters, and 8 clusters lie within 15 um of the threshold flops.
 
 Limits of the views
 -------------------

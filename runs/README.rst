@@ -285,6 +285,17 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - not counted
      - not read
      - run24_release21.rst
+   * - 25
+     - 6
+     - release 2.1: run 24's checkout and base stages brought forward to commit e5ead52 (the ECO round takes the tree's double-spacing rule off its clock nets before its route), ``make flow-final`` then ``make signoff FLOW_THREADS=14 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record``: GDS after the ECO round (incremental route of 494 changed nets to 0 violations in its first attempt), whole sign-off SIGNOFF PASS (28 checks), own checks pass
+     - +15.2 at sign-off (-0.5 extracted before the ECO round, +11.6 after it, +15.2 after 11 SLVT swaps)
+     - 0
+     - +10.0 at FF at sign-off (+3.4 before the ECO round)
+     - 0
+     - 0 in routing and in the ECO's route, DRC 0 judged
+     - 59,528 (988 spares)
+     - 7,901.5 (123.6 spares)
+     - run25_release21.rst, run25_signoff.txt, run25_release.txt, handoff_release21.rst, worst_paths_release21.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement

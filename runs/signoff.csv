@@ -11,22 +11,22 @@ nutmeg_fre,bench_quarter_start_ns,90789.6
 nutmeg_fre,bench_sweep_cycles,512
 nutmeg_fre,bench_workload_end_ns,94036
 nutmeg_fre,bench_workload_start_ns,91024.8
-nutmeg_fre,cell_area_um2,7874.92
+nutmeg_fre,cell_area_um2,7901.49
 nutmeg_fre,core_area_um2,23650.9
 nutmeg_fre,die_area_um2,24995.4
 nutmeg_fre,excepted_endpoints,214
 nutmeg_fre,exceptions,7
-nutmeg_fre,hold_slack_ns,0.011223
+nutmeg_fre,hold_slack_ns,0.009979
 nutmeg_fre,latency_allowance,31
 nutmeg_fre,max_delays_ns,10.941
 nutmeg_fre,period_ns,0.941
-nutmeg_fre,power_mw,56.9359
-nutmeg_fre,setup_slack_ns,0.015074
+nutmeg_fre,power_mw,57.1479
+nutmeg_fre,setup_slack_ns,0.015173
 nutmeg_fre,sweep_lane_cycles,3072
-nutmeg_fre,synth_cells,55398
+nutmeg_fre,synth_cells,55092
 nutmeg_fre,tick_rate_per_lane,88.5583
-nutmeg_fre,timed_endpoints,24157
-nutmeg_fre,wire_length_um,400026
+nutmeg_fre,timed_endpoints,24165
+nutmeg_fre,wire_length_um,402571
 nutmeg_fre_eco1,bench_idle_end_ns,60221.2
 nutmeg_fre_eco1,bench_idle_start_ns,57398.4
 nutmeg_fre_eco1,bench_lanes,6
