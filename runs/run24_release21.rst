@@ -114,8 +114,14 @@ again, unchanged in its second iteration. Of those, 425 are on 100 root
 nets and 317 of these are against the rails. Run 24's base route had
 reached 0 from the placed database in its own session. So the rules that
 the router applies to these root nets differ between that session and any
-later one on the written database. The cause has not been found.
+later one on the written database.
 
-Results kept in /var/cache/nutmeg/r24 (not committed): every stage to
-5_3_fillcell, the round's repaired database (eco_repaired.odb), its changed
-net list and the router's reports.
+The results were kept in /var/cache/nutmeg/r24 (not committed): every
+stage to 5_3_fillcell, the round's repaired database (eco_repaired.odb),
+its changed net list and the router's reports. Run 25 reused the folder,
+and its ECO round wrote over the round's files.
+
+Run 25 (run25_release21.rst) found that every one of those 687 violations
+is on a net with the tree's double-spacing rule, and that the same session
+with the rule taken off routes the database to 0. Its ECO round, with that
+change, routed this run's repair to 0 violations.

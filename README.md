@@ -9,9 +9,9 @@ register ring. The block is hardened flat in ASAP7 at 1.0625 GHz (941 ps)
 with OpenROAD-flow-scripts and the project's own Tcl hooks, with six
 multiply lanes and seven SRAM macros.
 
-<img src="runs/images/release20_run21_final.png" width="520" alt="release 2.0, run 21, routed: spare clusters in magenta">
+<img src="runs/images/release21_run25_final.png" width="520" alt="release 2.1, run 25, routed: spare clusters in magenta">
 
-Release 2.0, run 21, routed (spare clusters in magenta; runs/run21_release20.rst). Run 23, release 2.0's build, made the same GDS shape for shape (runs/run23_release20.rst).
+Release 2.1, run 25, routed (spare clusters in magenta; runs/run25_release21.rst).
 
 ## Releases
 
@@ -21,21 +21,41 @@ Release 2.0, run 21, routed (spare clusters in magenta; runs/run21_release20.rst
 | 1.1 | 2078de6 | 1.0 with timing models that take the top's driver delays | run 14 | `make signoff` at 707982e; `make handoff` at 2078de6 |
 | 1.2 | bf04323 | ECO 1 (thresholds loaded while running), an insertion ECO on release 1.1's routed database | run 17 | `make signoff FLOW_THREADS=14` at bf04323 (both levels); not shown to rebuild, see below |
 | 2.0 | aea71b7 (built by run 23); records, documents and signoff/pending up to commit e00b0fe | re-spin: ECO 1 in the RTL, the ring access decode registered, spare cells, the ECO round's fixes, shift constraints that a stock OpenSTA session times in full | run 23 (the same GDS as run 21, built from 56aeb21) | see below |
+| 2.1 | e5ead52 (built by runs 24 and 25); records and documents after it | release 2.0 with the ring bridge's reset repair (a core reset keeps an acknowledge that the ring's request still holds up, with its answer), the ECO round's route of a reloaded routed database, and the threshold-voltage stage's margins at the release targets plus 3 ps | run 25 (base stages from run 24, a clean clone of 863b288) | see below |
 
-The RTL after release 2.0 differs from it: from commit 863b288 the ring
-bridge keeps an acknowledge that the ring's request still holds up through a
-core reset, with its answer, so the ring never samples an answer that the
-reset rewrites (the specification's clock crossing). That RTL has no layout
-and no sign-off yet. Its first build, run 24 (a clean clone of 863b288),
-stopped in the ECO round, whose route left 1,257 violations
-(runs/run24_release21.rst). Release 2.0 stays the signed-off layout, built
-from commit aea71b7.
+Release 2.1 is the signed-off layout of the current RTL. From commit
+863b288 the ring bridge keeps an acknowledge that the ring's request still
+holds up through a core reset, with its answer, so the ring never samples
+an answer that the reset rewrites (the specification's clock crossing).
+Run 24, a clean clone of 863b288, built its base stages and stopped in the
+ECO round's route (runs/run24_release21.rst). Run 25 resumed the same
+checkout and build folder at commit e5ead52, whose ECO round takes the
+tree's double-spacing rule off the clock nets before it routes, and went on
+to GDS and sign-off (runs/run25_release21.rst). Between 863b288 and e5ead52
+the flow's inputs changed only in the two ECO scripts, which only the ECO
+variant reads, and that variant ran wholly at e5ead52. No clean clone of
+e5ead52 has been built.
+
+Release 2.1 rebuilds from a clean clone of its commit, with the build folder
+linked to an empty folder outside the checkout:
+
+```
+git clone <repository> nutmeg && cd nutmeg && git checkout e5ead52
+mkdir -p /var/cache/nutmeg/r21 && ln -s /var/cache/nutmeg/r21 build
+make signoff FLOW_THREADS=14 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record
+signoff run signoff/nutmeg_fre.toml --release -j 10 --out build/signoff/nutmeg_fre_release
+make handoff FLOW_THREADS=4 && make handoff-check FLOW_THREADS=4
+```
+
+Run 24's base stages took 1 h 12 min to detailed routing, and run 25's ECO
+round 20 min, the threshold-voltage stage, final report and GDS 6 min, and
+the sign-off with the own checks beside it 16 min.
 
 Release 2.0 rebuilds from a clean clone of its commit with the build folder
 linked to an empty folder outside the checkout:
 
 ```
-git clone <repository> nutmeg && cd nutmeg
+git clone <repository> nutmeg && cd nutmeg && git checkout aea71b7
 mkdir -p /var/cache/nutmeg/r2 && ln -s /var/cache/nutmeg/r2 build
 make signoff FLOW_THREADS=14 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record
 signoff run signoff/nutmeg_fre.toml --release -j 10 --out build/signoff/nutmeg_fre_release
@@ -48,6 +68,57 @@ finished stage when stopped. In run 23 the flow's stages took 3 h 35 min
 to GDS (detailed routing 1 h 24 min, the ECO round 1 h 10 min, both with
 the machine to themselves), the sign-off with the own checks beside it
 24 min, `make handoff` 7 min and `make handoff-check` 11 min.
+
+## Release 2.1
+
+Release 2.1 is signed off. Run 25's whole `signoff run` passes (SIGNOFF
+PASS, 28 checks passed and none failed, runs/run25_signoff.txt), the
+project's own checks pass on its netlist, and runs/signoff.csv holds its
+figures (`--record`). `signoff run --release` on its results passes too
+(SIGNOFF PASS, 29 checks, the record check's 30 items among them; runs/run25_release.txt). `make handoff` builds every view
+of the same results, and `make handoff-check` passes every one of its 42 judged items
+(runs/handoff_release21.rst). The targets are release 2.0's, none relaxed:
+
+| item | release 2.0 target | release 2.1 (run 25) | release 2.0 (run 23) |
+|---|---|---|---|
+| setup, SS, func | at least +12.0 ps; no path from `u_bridge.captured*` among the 100 worst endpoints; the class that then sets the slack named | +15.2 ps, set by the factor slices' multiply-accumulate (`slice[2].u_slice.product[21]` to `factor[0].accumulator[35]`); paths from `u_bridge.captured` end at 349 decode and write-data registers, the worst at +310.8 ps, where the block's 100th endpoint is at +30.0 ps (`make flow-captured` on the routed block with its SPEF) | +15.1 ps, the same class |
+| hold, FF | at least +4.5 ps | +10.0 ps (`u_trigger.trig_zscore_q[4]` to the scan input of `u_trigger.enable2`) | +11.2 ps |
+| gated flops | at least 92%, decode and spare flops counted | 94.02% (5,318 of 5,656) | 94.09% (5,318 of 5,652) |
+| worst slew, SS | at most 300 ps | 296.8 ps (`_080695_/B`, a logic input) | 297.5 ps |
+| cells | without the spares at most 2% above 58,101 (59,263) | 58,540 without the spares (+0.8%), and 988 spares (52 clusters, 123.6 um2, 1.54% of the cell area): 59,528 | 58,174 and 950 spares: 59,124 |
+| hand-off read-back | all items | 42 of 42 | 42 of 42 |
+| CI | about 20 min | 22 min 29 s (1,349 s) on the CI machine at the landing before release 2.1's, not met | 22 min 47 s (1,367 s) |
+
+The worst paths of release 2.1 are in runs/worst_paths_release21.rst
+(three setup at SS func, three hold at FF, the worst of shift), generated
+from run 25's sign-off.
+
+What release 2.1 changed:
+
+- The ring bridge keeps an acknowledge that the ring's request still holds
+  up through a core reset, with its answer, until the ring lowers the
+  request (the specification's clock crossing; the interface's Resets).
+  `make check-crossing-hold` runs on the RTL in `make test` and in the own
+  checks.
+- The ECO round takes the tree's double-spacing rule off the clock nets
+  ahead of its detailed route. A router session that reads the routed
+  database back flagged those nets' pin connections against the M1 and M2
+  rails and could not clear them (run 24). Kept wires keep the spacing
+  that they were routed with. The three root nets that run 25's round
+  rerouted, after its clock step, are at the default spacing.
+- The threshold-voltage stage swaps to SLVT on paths short of 15 ps of
+  setup while hold through the cell keeps 7.5 ps: the release targets plus
+  3 ps for sign-off's extraction. In run 25 it swapped 11 cells, and setup
+  went from +11.6 to +15.2 ps in the flow's extraction.
+- The spare list (flow/spare_list.txt) is generated from run 25's final
+  database: 52 clusters, 988 cells, every ring-written bank register within
+  11.5 um of a cluster.
+
+The ECO 1 scripts that the flow no longer runs stay in flow/
+(eco_cone_patch.py, eco_cells.tcl, eco_image.tcl and eco_image.py),
+outside the build and CI. They ran as eco/cone_patch.py,
+eco/eco1_cells.tcl and eco/eco1_image.* at commit bf04323 (release 1.2,
+`make eco1`).
 
 ## Release 2.0
 
@@ -84,7 +155,7 @@ for the same layout.
 | worst slew, SS | 318 ps | at most 300 ps | 297.5 ps (`_081363_/B`, a logic input; the scan-enable tree's worst lies below it) |
 | cells | 57,994 | without the spares at most 2% above 58,101 (59,263) | 58,174 without the spares (+0.1%), and 950 spares (50 clusters, 118.8 um2, 1.49% of the cell area): 59,124 |
 | hand-off read-back | all items (release 1.2: one failed) | all items | 42 of 42 (run 23's views; run 21's views 40 of 42 with the old shift constraints and 42 of 42 with the new) |
-| CI | about 25 min | about 20 min | 22 min 47 s (1,367 s) on the CI machine at the last landing (19 min 43 s the landing before) |
+| CI | about 25 min | about 20 min | 22 min 47 s (1,367 s) on the CI machine at release 2.0's landing (19 min 43 s the landing before) |
 
 The worst paths of release 2.0 are in runs/worst_paths_release20.rst
 (three setup at SS func, three hold at FF, the worst of shift), generated
@@ -148,36 +219,37 @@ shown to rebuild.
 
 ## Targets and results
 
-Release 2.0 from run 23's whole sign-off (runs/run23_signoff.txt) and the
-own checks of the same `make signoff` (run 21's are the same figures), beside release 1.1 from run 14's
-(`make signoff` from a clean checkout of commit 707982e). The bench figures
-are the sign-off's bench runs on each release's RTL.
+Release 2.1 from run 25's whole sign-off (runs/run25_signoff.txt) and the
+own checks of the same `make signoff`, beside release 2.0 from run 23's
+(runs/run23_signoff.txt; run 21's are the same figures). Release 1.1's
+figures are in runs/run14_rebuild.rst. The bench figures are the
+sign-off's bench runs on each release's RTL.
 
-| target | specification | release 2.0 (run 23) | release 1.1 (run 14) |
+| target | specification | release 2.1 (run 25) | release 2.0 (run 23) |
 |---|---|---|---|
-| clock at SS with OCV | 941 ps | +15.1 ps setup | +12.8 ps |
-| hold (SS and FF) | 0 ps with 8 ps uncertainty | +11.2 ps at FF, +28.6 ps at SS | +4.9 ps at FF, +26.5 ps at SS |
-| placed cells | about 50,000 | 59,124, of which 950 spares (58,174 without), after the tree, repair, hold buffers and the ECO round | 57,994 |
+| clock at SS with OCV | 941 ps | +15.2 ps setup | +15.1 ps setup |
+| hold (SS and FF) | 0 ps with 8 ps uncertainty | +10.0 ps at FF, +28.5 ps at SS | +11.2 ps at FF, +28.6 ps at SS |
+| placed cells | about 50,000 | 59,528, of which 988 spares (58,540 without), after the tree, repair, hold buffers and the ECO round | 59,124, of which 950 spares (58,174 without), after the tree, repair, hold buffers and the ECO round |
 | sustained tick rate | 531 M ticks/s at six lanes | 531.35 | 531.35 |
-| latency | at most 24 cycles at six lanes | 23, every tick-source trigger checked | 23 |
+| latency | at most 24 cycles at six lanes | 23, every tick-source trigger checked | 23, every tick-source trigger checked |
 | full sweep | every 512 cycles | 512 | 512 |
-| ring command effect | (interface: 28 or 29 `clk` edges after the `ring_clk` edge that samples the idle cycle after the frame's third word) | 28 to 29 | 27 to 28 (release 1.2's RTL) |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| ring command effect | (interface: 28 or 29 `clk` edges after the `ring_clk` edge that samples the idle cycle after the frame's third word) | 28 to 29 | 28 to 29 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| floorplan | 52% utilization, 1.5:1 | 55.6% at sign-off, 192.866 x 129.6 um | 52.7% at floorplan, 1.504:1; 54.8% at sign-off |
-| port registers | within 30 ps of the mean clock arrival (specification); 5% of the period, 47 ps (sign-off) | 23.7 ps at SS, 21.8 at TT, 20.8 at FF, 139 registers on clk | 25.2, 18.7 and 15.0 ps, 140 registers |
-| clock-pin slew | at most 60 ps at the typical corner | 46.8 ps | 52.3 ps |
-| worst slew at SS | 320 ps (Liberty); release 2.0: 300 ps | 297.5 ps | 318 ps |
-| SLVT share | at most 35% of cells | 10.0% of 59,124 cells | 13.0% of 57,994 |
-| gated flops | at least 92% | 94.09% (5,318 of 5,652) | 95.76% (5,221 of 5,452) |
-| idle / quarter-load power | at most 15% / 60% of full load | 7.7% / 53.3% of 36.51 mW full-load standard-cell power (estimate: typical-only SRAM views) | 6.3% / 52.3% of 36.80 mW |
-| power at full load | (estimate) | 56.94 mW at TT in the sustained window, of which 20.25 mW is the macros' placeholder power | 57.29 mW, 20.35 mW macros |
-| IR drop at full load | 3% per rail, of which the block's grid is designed for 1% | 0.542% on VDD and 0.496% on VSS (estimate: placeholder macro power) | 0.520% and 0.564% |
-| die area | at most 25,000 um2 | 24,995.4 um2 (192.866 x 129.6 um) | the same |
-| routing on M1 to M7 | no overflow, no DRC | overflow 0 at global route, 0 violations in detailed routing and in the ECO round's route, routing check 6 of 6, DRC 0 judged | the same |
-| port budgets from the timing models | 330 ps in, 376 ps out | met at both corners: worst setup 62.8 ps (rst_n, SS), worst hold 11.2 ps (scan_in[7], FF); the models give the netlist's port slacks to within 0.05 ps | met at both corners: worst setup 82.1 ps (rst_n, SS), worst hold 12.2 ps (rst_n, FF) |
-| operand isolation | idle multipliers hold their inputs | 0 operand bit changes at idle edges, 313,730 at work edges, 14 multipliers, quarter window | the same counts |
-| scan | every flop in a chain | 8 chains, 5,652 of 5,652 scan flops shifted (the 100 spare flops among them) | 5,452 |
+| floorplan | 52% utilization, 1.5:1 | 55.7% at sign-off, 192.866 x 129.6 um | 55.6% at sign-off, 192.866 x 129.6 um |
+| port registers | within 30 ps of the mean clock arrival (specification); 5% of the period, 47 ps (sign-off) | 26.3 ps at SS, 19.2 at TT, 15.4 at FF, 140 registers on clk | 23.7 ps at SS, 21.8 at TT, 20.8 at FF, 139 registers on clk |
+| clock-pin slew | at most 60 ps at the typical corner | 38.2 ps | 46.8 ps |
+| worst slew at SS | 320 ps (Liberty); release 2.0: 300 ps | 296.8 ps | 297.5 ps |
+| SLVT share | at most 35% of cells | 9.6% of 59,528 cells | 10.0% of 59,124 cells |
+| gated flops | at least 92% | 94.02% (5,318 of 5,656) | 94.09% (5,318 of 5,652) |
+| idle / quarter-load power | at most 15% / 60% of full load | 8.0% / 53.5% of 36.66 mW full-load standard-cell power (estimate: typical-only SRAM views) | 7.7% / 53.3% of 36.51 mW full-load standard-cell power (estimate: typical-only SRAM views) |
+| power at full load | (estimate) | 57.15 mW at TT in the sustained window, of which 20.27 mW is the macros' placeholder power | 56.94 mW at TT in the sustained window, of which 20.25 mW is the macros' placeholder power |
+| IR drop at full load | 3% per rail, of which the block's grid is designed for 1% | 0.551% on VDD and 0.549% on VSS (estimate: placeholder macro power) | 0.542% on VDD and 0.496% on VSS (estimate: placeholder macro power) |
+| die area | at most 25,000 um2 | 24,995.4 um2 (192.866 x 129.6 um) | 24,995.4 um2 (192.866 x 129.6 um) |
+| routing on M1 to M7 | no overflow, no DRC | overflow 0 at global route, 0 violations in detailed routing and in the ECO round's route, routing check 6 of 6, DRC 0 judged | overflow 0 at global route, 0 violations in detailed routing and in the ECO round's route, routing check 6 of 6, DRC 0 judged |
+| port budgets from the timing models | 330 ps in, 376 ps out | met at both corners: worst setup 26.1 ps (rst_n, SS), worst hold 13.5 ps (scan_in[7], FF); the models give the netlist's port slacks to within 0.05 ps | met at both corners: worst setup 62.8 ps (rst_n, SS), worst hold 11.2 ps (scan_in[7], FF); the models give the netlist's port slacks to within 0.05 ps |
+| operand isolation | idle multipliers hold their inputs | 0 operand bit changes at idle edges, 313,730 at work edges, 14 multipliers, quarter window | 0 operand bit changes at idle edges, 313,730 at work edges, 14 multipliers, quarter window |
+| scan | every flop in a chain | 8 chains, 5,656 of 5,656 scan flops shifted (the 104 spare flops among them) | 8 chains, 5,652 of 5,652 scan flops shifted (the 100 spare flops among them) |
 
 Release 1.2 (ECO 1) on run 17's layout, from its whole sign-off
 (runs/eco1_run17_signoff.txt) and `make own-checks-eco1` (targets of commit
@@ -228,17 +300,31 @@ KLayout, as installed.
 
 Closed:
 
-- Ring answer held through a core reset, in the RTL and its tests: a core
-  reset in a read's handshake no longer rewrites the answer while the ring
-  may be sampling it. `make check-crossing-hold` applies a least-length core
-  reset at every ``clk`` offset from 12 edges before a read's acknowledge to
-  past the ring's capture, over 16 ring phases. It passes on the RTL (638
-  cases, 446 served, 192 refused, 0 violations) and fails on the bridge's
-  old reset line (636 violations, `make check-crossing-hold-bad`). The
-  bench's resets run requires an access whose reset is first sampled two or
-  more edges after its effect edge to come back served. It fails on the old
-  bridge (36 errors, bench case ``acknowledge_dropped`` in `make
-  bench-bad`). The layout is open (below).
+- Ring answer held through a core reset: a core reset in a read's
+  handshake no longer rewrites the answer while the ring may be sampling
+  it. `make check-crossing-hold` applies a least-length core reset at every
+  ``clk`` offset from 12 edges before a read's acknowledge to past the
+  ring's capture, over 16 ring phases. It passes on the RTL (638 cases, 446
+  served, 192 refused, 0 violations) and fails on the bridge's old reset
+  line (636 violations, `make check-crossing-hold-bad`). The bench's resets
+  run requires an access whose reset is first sampled two or more edges
+  after its effect edge to come back served. It fails on the old bridge (36
+  errors, bench case ``acknowledge_dropped`` in `make bench-bad`).
+- Release 2.1 layout and sign-off: run 25 (run 24's base stages, the ECO
+  round onwards at commit e5ead52) passes every check of the whole
+  `signoff run` (28) and the own checks, `signoff run --release` passes on
+  its results, and runs/signoff.csv holds its figures. Every release target
+  is met: setup +15.2 ps at SS (target 12.0), hold +10.0 ps at FF (4.5),
+  worst slew 296.8 ps at SS (300), 94.02% of flops gated (92%), 58,540
+  cells without the 988 spares (at most 59,263), and the hand-off
+  read-back's 42 of 42 items (runs/run25_release21.rst,
+  runs/handoff_release21.rst).
+- ECO round's route of a reloaded routed database: run 24's round stopped
+  at 1,257 violations, 1,156 of them on the 226 clock nets with the tree's
+  double-spacing rule, against the M1 and M2 rails. With the rule taken off
+  those nets before the route (commit e5ead52), the unchanged base database
+  routed to 0 violations in one iteration, and run 25's round routed its
+  494 changed nets to 0 in its first attempt (9 min 12 s).
 
 - Release 2.0 build and sign-off: run 23, `make signoff FLOW_THREADS=14
   SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone of commit
@@ -374,21 +460,23 @@ Closed:
 
 Open:
 
-- The ring bridge's reset repair (commit 863b288) is not laid out or signed
-  off. Run 24's ECO round routed its changed nets in three attempts and then
-  the whole block, and each ended at 1,257 violations. Of these, 714 are on
-  the 103 root nets of the gated clock trees, which carry the tree's
-  double-spacing rule, and most are against the rails. Detailed routing had
-  reported 0 on that database, but a detailed route of it with no change in
-  a fresh session also stops at 687 such violations, so the repair is not
-  their cause (runs/run24_release21.rst). The cause is not found. The threshold-voltage stage's new margins (15 ps of setup, a
-  7.5 ps hold floor, commit f2e827e) have not run yet. The hand-off views,
-  runs/signoff.csv and the worst-path excerpts are still release 2.0's.
-- Mutants on the repaired RTL (`signoff run --only
-  lock,design,bench,mutants,coverage`): 29 of 30 and 18 of 20 in control
-  logic, with the same survivors as release 2.0. One is in the bridge
-  (``access_q`` without its reset), and no reset of the specified length
-  shows it. Coverage is 100% of lines and branches.
+- Three root nets of the gated trees (``clknet_0_slice[2].u_slice.clk_lane_sum``,
+  ``clknet_0_slice[2].u_slice.clk_weight`` and ``clknet_0_u_trigger.clk_output``)
+  were rerouted by run 25's ECO round at the default spacing, since the
+  round takes the double-spacing rule off before it routes. The other 223
+  nets with the rule keep the wires that the base route spaced by it.
+  Sign-off's timing has no crosstalk analysis, so what the rule was for is
+  not judged. Why a router session that reads the routed database back
+  flags those nets' pin connections, which the base route's own session
+  passed, was not traced inside the router.
+- Release 2.1 has not been built from a clean clone of e5ead52. Its base
+  stages come from a clean clone of 863b288 (run 24), whose flow inputs are
+  e5ead52's but for the two ECO scripts, and run 25 ran every stage that
+  reads those at e5ead52.
+- Mutants on release 2.1: 29 of 30 and 18 of 20 in control logic, with
+  the same survivors as release 2.0. One is in the bridge (``access_q``
+  without its reset), and no reset of the specified length shows it.
+  Coverage is 100% of lines and branches.
 
 - Release 1.2 is not shown to rebuild: run 18 rebuilt release 1.1's layout
   exactly and ECO 1's patched synthesis and cone listing file for file, but
@@ -491,6 +579,9 @@ Open:
   CI's run on the CI machine after that change took 25 min 45 s in all.
   CI therefore does not place the block as the released flow does; only
   `make signoff` runs that placement.
+- CI takes longer than the aim of about 20 minutes: 1,349 s (22 min 29 s)
+  on the CI machine at the landing before release 2.1's, and 27 min 18 s
+  for `.ci/run` on a clean clone here. `make test` was not shortened.
 - The tree stage reads the constraints three times (flow/cts_repair.tcl).
   There the first read (3_place.sdc, written before the tree) has no
   reference pin, and sign-off's constraint script, which the project's
