@@ -8,7 +8,29 @@ back against run 25's sign-off (build/signoff/nutmeg_fre) in 9 min 22 s,
 beside the ``--release`` sign-off of the same results: every item passes,
 42 of 42 judged. The SDCs of both modes count their port delays from
 sign-off's reference registers at SS and at FF. The flat views and the
-models give the sign-off's worst output slacks exactly. HANDOFF_BAD_TEXT
+models give the sign-off's worst output slacks exactly. ``make
+handoff-check-bad FLOW_THREADS=8`` on the same views, after the
+``--release`` run and beside the first stages of run 26, refused all thirteen broken
+views in 14 min 32 s:
+
+.. code-block:: text
+
+   handoff_bad: lef_swapped refused
+   handoff_bad: lef_resized refused
+   handoff_bad: lef_supply_layer refused
+   handoff_bad: lef_covered refused
+   handoff_bad: gds_outline refused
+   handoff_bad: lib_port_removed refused
+   handoff_bad: lib_arc_removed refused
+   handoff_bad: lib_late_output refused
+   handoff_bad: lib_early_output refused
+   handoff_bad: libearly_late_output refused
+   handoff_bad: sdc_changed_output refused
+   handoff_bad: sdc_unknown_port refused
+   handoff_bad: sdc_other_reference refused
+   handoff_bad: every bad view was refused, as it must be
+
+The read-back's output:
 
 .. code-block:: text
 
