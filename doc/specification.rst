@@ -507,7 +507,11 @@ blocked, and both banks would take a stale row.
 
 The clock enters at the west edge and is built as a balanced tree over the
 core from LVT buffers, with leaves of at most 12 registers within 20 um and
-a double-spacing rule on the root nets. Clock gates are sinks of the upper
+a double-spacing rule on the root nets. The ECO round on the routed block
+takes that rule off before it routes, since a router session that reads a
+routed database back cannot clear the rule's spacing at those nets' pins.
+Kept root wires keep their spacing, and a root net that the round changes
+is rerouted at the default spacing. Clock gates are sinks of the upper
 tree and drive subtrees of their own, so they form the last levels above
 their registers. Each SRAM clock pin is the only load of its own clock gate
 and loads 25 fF, so that gate is placed in front of the pin and sized to
