@@ -296,6 +296,17 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - 59,528 (988 spares)
      - 7,901.5 (123.6 spares)
      - run25_release21.rst, run25_signoff.txt, run25_release.txt, handoff_release21.rst, worst_paths_release21.rst
+   * - 26
+     - 6
+     - release 2.1's build, ``make signoff FLOW_THREADS=14 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`` in a clean clone of commit 9777a62 (flow and sign-off inputs as at e5ead52), not stopped: the same GDS as run 25 shape for shape, whole sign-off SIGNOFF PASS (28 checks) with run 25's recorded figures, own checks pass, ``--release`` SIGNOFF PASS, hand-off read-back 42 of 42
+     - +15.2 at sign-off (as run 25)
+     - 0
+     - +10.0 at FF at sign-off (as run 25)
+     - 0
+     - 0 in routing and in the ECO's route, DRC 0 judged
+     - 59,528 (988 spares)
+     - 7,901.5 (123.6 spares)
+     - run26_release21.rst
 
 Runs 3 and 4 share one placement; run 5 and run 6 differ in the floorplan's
 row halo. Run 6 ran at 12 threads, run 7 at 6 and runs 8 and 9 at 14; placement
@@ -305,7 +316,7 @@ differs with the thread count. The ECO rounds of runs 10 and 11 ran at 14. WNS i
 Cell counts exclude tap cells and macros. The hold figures are before any
 hold repair, which the flow runs after the clock tree.
 
-Other records: run23_release20.rst (release 2.0's build, run 23), handoff_shift_sdc.rst (the shift constraints with the clock gates' test enables free, on run 21's layout), run21_release20.rst (release 2.0: run 21 to GDS, its sign-off, ``--release`` in run21_release.txt, the hand-off in handoff_release20.rst and the whole-block reroute of run 22), correlation_run9.rst (flow against sign-off),
+Other records: run26_release21.rst (release 2.1's build, run 26), run25_release21.rst (release 2.1: the ECO round's route, run 25 to GDS and its sign-off), run23_release20.rst (release 2.0's build, run 23), handoff_shift_sdc.rst (the shift constraints with the clock gates' test enables free, on run 21's layout), run21_release20.rst (release 2.0: run 21 to GDS, its sign-off, ``--release`` in run21_release.txt, the hand-off in handoff_release20.rst and the whole-block reroute of run 22), correlation_run9.rst (flow against sign-off),
 eco_incremental_run9.rst (incremental ECO route), power_grid_run11.rst
 (drop at full load), handoff_run11.rst and handoff_run13.rst (hand-off
 views read back), handoff_models.rst (timing models with the derates and

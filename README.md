@@ -21,35 +21,36 @@ Release 2.1, run 25, routed (spare clusters in magenta; runs/run25_release21.rst
 | 1.1 | 2078de6 | 1.0 with timing models that take the top's driver delays | run 14 | `make signoff` at 707982e; `make handoff` at 2078de6 |
 | 1.2 | bf04323 | ECO 1 (thresholds loaded while running), an insertion ECO on release 1.1's routed database | run 17 | `make signoff FLOW_THREADS=14` at bf04323 (both levels); not shown to rebuild, see below |
 | 2.0 | aea71b7 (built by run 23); records, documents and signoff/pending up to commit e00b0fe | re-spin: ECO 1 in the RTL, the ring access decode registered, spare cells, the ECO round's fixes, shift constraints that a stock OpenSTA session times in full | run 23 (the same GDS as run 21, built from 56aeb21) | see below |
-| 2.1 | e5ead52 (built by runs 24 and 25); records and documents after it | release 2.0 with the ring bridge's reset repair (a core reset keeps an acknowledge that the ring's request still holds up, with its answer), the ECO round's route of a reloaded routed database, and the threshold-voltage stage's margins at the release targets plus 3 ps | run 25 (base stages from run 24, a clean clone of 863b288) | see below |
+| 2.1 | 9777a62 (built by run 26; flow inputs as at e5ead52); records and documents after it | release 2.0 with the ring bridge's reset repair (a core reset keeps an acknowledge that the ring's request still holds up, with its answer), the ECO round's route of a reloaded routed database, and the threshold-voltage stage's margins at the release targets plus 3 ps | run 26 (the same GDS as run 25, built on run 24's base stages) | see below |
 
 Release 2.1 is the signed-off layout of the current RTL. From commit
 863b288 the ring bridge keeps an acknowledge that the ring's request still
 holds up through a core reset, with its answer, so the ring never samples
 an answer that the reset rewrites (the specification's clock crossing).
-Run 24, a clean clone of 863b288, built its base stages and stopped in the
+Run 24, a clean clone of 863b288, built the base stages and stopped in the
 ECO round's route (runs/run24_release21.rst). Run 25 resumed the same
 checkout and build folder at commit e5ead52, whose ECO round takes the
 tree's double-spacing rule off the clock nets before it routes, and went on
-to GDS and sign-off (runs/run25_release21.rst). Between 863b288 and e5ead52
-the flow's inputs changed only in the two ECO scripts, which only the ECO
-variant reads, and that variant ran wholly at e5ead52. No clean clone of
-e5ead52 has been built.
+to GDS and sign-off (runs/run25_release21.rst). Run 26, one `make signoff`
+in a clean clone of commit 9777a62 (flow and sign-off inputs as at
+e5ead52), made the same GDS as run 25 shape for shape, and its sign-off
+recorded the same figures (runs/run26_release21.rst).
 
 Release 2.1 rebuilds from a clean clone of its commit, with the build folder
 linked to an empty folder outside the checkout:
 
 ```
-git clone <repository> nutmeg && cd nutmeg && git checkout e5ead52
+git clone <repository> nutmeg && cd nutmeg && git checkout 9777a62
 mkdir -p /var/cache/nutmeg/r21 && ln -s /var/cache/nutmeg/r21 build
 make signoff FLOW_THREADS=14 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record
 signoff run signoff/nutmeg_fre.toml --release -j 10 --out build/signoff/nutmeg_fre_release
 make handoff FLOW_THREADS=4 && make handoff-check FLOW_THREADS=4
 ```
 
-Run 24's base stages took 1 h 12 min to detailed routing, and run 25's ECO
-round 20 min, the threshold-voltage stage, final report and GDS 6 min, and
-the sign-off with the own checks beside it 16 min.
+In run 26 the flow's stages took 1 h 38 min to GDS (detailed routing 42
+min, the ECO round 17 min), the sign-off with the own checks beside it
+17 min, `--release` 14 min, `make handoff` 5 min and `make handoff-check`
+7 min.
 
 Release 2.0 rebuilds from a clean clone of its commit with the build folder
 linked to an empty folder outside the checkout:
@@ -77,7 +78,11 @@ project's own checks pass on its netlist, and runs/signoff.csv holds its
 figures (`--record`). `signoff run --release` on its results passes too
 (SIGNOFF PASS, 29 checks, the record check's 30 items among them; runs/run25_release.txt). `make handoff` builds every view
 of the same results, and `make handoff-check` passes every one of its 42 judged items
-(runs/handoff_release21.rst). The targets are release 2.0's, none relaxed:
+(runs/handoff_release21.rst). Run 26, one `make signoff` in a clean clone of
+commit 9777a62, made the same GDS shape for shape. Its sign-off and own
+checks pass with the same figures, and its `--release` sign-off and
+hand-off read-back pass too (runs/run26_release21.rst). The targets are
+release 2.0's, none relaxed:
 
 | item | release 2.0 target | release 2.1 (run 25) | release 2.0 (run 23) |
 |---|---|---|---|
@@ -312,13 +317,15 @@ Closed:
   errors, bench case ``acknowledge_dropped`` in `make bench-bad`).
 - Release 2.1 layout and sign-off: run 25 (run 24's base stages, the ECO
   round onwards at commit e5ead52) passes every check of the whole
-  `signoff run` (28) and the own checks, `signoff run --release` passes on
-  its results, and runs/signoff.csv holds its figures. Every release target
+  `signoff run` (28) and the own checks. Run 26, one `make signoff` in a
+  clean clone of 9777a62, made the same GDS and passed them again with the
+  same recorded figures. `signoff run --release` passes on the results of
+  both, and runs/signoff.csv holds their figures. Every release target
   is met: setup +15.2 ps at SS (target 12.0), hold +10.0 ps at FF (4.5),
   worst slew 296.8 ps at SS (300), 94.02% of flops gated (92%), 58,540
   cells without the 988 spares (at most 59,263), and the hand-off
-  read-back's 42 of 42 items (runs/run25_release21.rst,
-  runs/handoff_release21.rst).
+  read-back's 42 of 42 items on the views of both (runs/run25_release21.rst,
+  runs/run26_release21.rst, runs/handoff_release21.rst).
 - ECO round's route of a reloaded routed database: run 24's round stopped
   at 1,257 violations, 1,156 of them on the 226 clock nets with the tree's
   double-spacing rule, against the M1 and M2 rails. With the rule taken off
@@ -469,10 +476,6 @@ Open:
   not judged. Why a router session that reads the routed database back
   flags those nets' pin connections, which the base route's own session
   passed, was not traced inside the router.
-- Release 2.1 has not been built from a clean clone of e5ead52. Its base
-  stages come from a clean clone of 863b288 (run 24), whose flow inputs are
-  e5ead52's but for the two ECO scripts, and run 25 ran every stage that
-  reads those at e5ead52.
 - Mutants on release 2.1: 29 of 30 and 18 of 20 in control logic, with
   the same survivors as release 2.0. One is in the bridge (``access_q``
   without its reset), and no reset of the specified length shows it.
