@@ -298,7 +298,7 @@ scan flops and clock gates in, and ideal clocks before the tree.
      - run25_release21.rst, run25_signoff.txt, run25_release.txt, handoff_release21.rst, worst_paths_release21.rst
    * - 26
      - 6
-     - release 2.1's build, ``make signoff FLOW_THREADS=14 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`` in a clean clone of commit 9777a62 (flow and sign-off inputs as at e5ead52), not stopped: the same GDS as run 25 shape for shape, whole sign-off SIGNOFF PASS (28 checks) with run 25's recorded figures, own checks pass, ``--release`` SIGNOFF PASS, hand-off read-back 42 of 42
+     - release 2.1's build, ``make signoff FLOW_THREADS=14 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`` in a clean clone of commit 9777a62 (flow inputs as at e5ead52), not stopped: the same GDS as run 25 shape for shape, whole sign-off SIGNOFF PASS (28 checks) with run 25's recorded figures, own checks pass, ``--release`` SIGNOFF PASS, hand-off read-back 42 of 42
      - +15.2 at sign-off (as run 25)
      - 0
      - +10.0 at FF at sign-off (as run 25)

@@ -32,7 +32,7 @@ ECO round's route (runs/run24_release21.rst). Run 25 resumed the same
 checkout and build folder at commit e5ead52, whose ECO round takes the
 tree's double-spacing rule off the clock nets before it routes, and went on
 to GDS and sign-off (runs/run25_release21.rst). Run 26, one `make signoff`
-in a clean clone of commit 9777a62 (flow and sign-off inputs as at
+in a clean clone of commit 9777a62 (flow inputs as at
 e5ead52), made the same GDS as run 25 shape for shape, and its sign-off
 recorded the same figures (runs/run26_release21.rst).
 
